@@ -77,7 +77,8 @@ by four more ``clk`` cycles before it reaches the core's registers, and gives th
 ``core_up`` that falls two cycles after the synchronizer's output falls and rises two cycles after the core's own
 reset has ended. The slave samples ``core_up`` directly, since it is a register on the related core clock, and
 drops its ready outputs and answers every open transaction with SLVERR while ``core_up`` is 0. So the slave stops
-accepting before the core's registers are reset.
+accepting before the core's registers are reset. In ``test_mode`` the core's registers take the port directly, past both the
+synchronizer and the delay, so that shifting a pattern through the delay flip-flops never resets the chains.
 
 Data registers that need no reset (datapath, FIFO storage, AXI address and data) have none. Every valid bit, state
 register, counter and handshake register has one.
@@ -203,18 +204,106 @@ Signals between units
      - ``corner_select``, ``interp_lane``
      - token per lane: ``valid``, ``parity[3]`` of the base corner, ``frac[3][10]``, ``weight[8]``,
        ``acc_addr[9]``, ``acc_bank``, ``first``, ``drain``, ``write``
+   * - ``corner_select``
+     - ``interp_lane``
+     - per lane: ``corner[8][8]`` from the corner register, and the token without ``parity``
    * - ``interp_lane``
      - ``accumulator``
-     - per lane: ``valid``, ``update[16]``, ``weight[8]``, ``acc_addr[9]``, ``acc_bank``, ``first``, ``drain``,
-       ``write``
+     - per lane: ``valid``, ``acc_addr[9]``, ``acc_bank``, ``first``, ``drain``, ``write``, and three cycles
+       later ``update[16]``, ``weight[8]``
+   * - ``accumulator``
+     - A0 and A1 (``sram_512x32``)
+     - per bank: ``acc_wr_en``, ``acc_wr_addr[9]``, ``acc_wr_data[32]``, ``acc_wr_mask[4]``, ``acc_rd_en``,
+       ``acc_rd_addr[9]``; back: ``acc_rd_data[32]``
    * - ``accumulator``
      - ``normalizer``
      - per lane: ``valid``, ``sum[20]``, ``wsum[12]``
    * - ``normalizer``
      - ``output_packer``
      - per lane: ``valid``, ``voxel[8]``
+   * - ``interp_lane``, ``accumulator``, ``normalizer``
+     - ``output_packer``
+     - ``lane_busy[LANES]``, ``accumulator_busy``, ``normalizer_busy[LANES]``: the OR of the instance's valid
+       bits, for ``interp_lane`` its input token's valid included
    * - ``output_packer``
      - ``sequencer``
      - ``out_space_ok``, ``out_idle`` (FIFO empty and no voxel in flight)
 
-The accumulator address of a voxel at tile-local (i, j, k) is k * 64 + j * 8 + i / 2.
+The accumulator address of a voxel at tile-local (i, j, k) is k * 64 + j * 8 + i / 2. Corner c of a lane is the
+sample at offset (c[0], c[1], c[2]) from the base corner, and ``frac`` is indexed x, y, z. With two lanes, lane
+0 uses A0 and lane 1 uses A1, and ``acc_bank`` is not read.
+
+Back end
+--------
+
+Edges count from the issue edge, as in the fetch pipeline. Every stage advances in every cycle. The lane passes
+the token on after one stage, three cycles ahead of its update, so that the accumulator reads the voxel while the
+lane interpolates and the read word meets the update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - module
+   * - 5
+     - four x interpolations, and the token to the accumulator
+     - ``interp_lane``
+   * - 6
+     - two y interpolations; read enable and address of the voxel's bank (no read when ``first`` = 1 and
+       ``drain`` = 0)
+     - ``interp_lane``, ``accumulator``
+   * - 7
+     - z interpolation; the macro captures the read address
+     - ``interp_lane``, ``sram_512x32``
+   * - 8
+     - update u = v * w and its weight; read word, which is also the drained word to the normalizer
+     - ``interp_lane``, ``accumulator``
+   * - 9
+     - write enable, address and word (sums added, or set when ``first`` = 1); numerator and quotient bits 7
+       and 6
+     - ``accumulator``, ``normalizer``
+   * - 10
+     - the macro writes; quotient bits 5 to 3
+     - ``sram_512x32``, ``normalizer``
+   * - 11
+     - voxel
+     - ``normalizer``
+   * - 12
+     - beat assembly, or the full beat into the FIFO
+     - ``output_packer``
+
+The macro captures a voxel's write three cycles after its read, and the next read of the voxel comes at least 512
+cycles later, so the accumulator needs no bypass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - cycles from input to output
+   * - ``interp_lane``
+     - 4 to ``update`` and ``weight``, 1 to the token
+   * - ``accumulator``
+     - 3 from the token to the normalizer, 4 to the write port
+   * - ``normalizer``
+     - 3
+   * - ``output_packer``
+     - 1 to the FIFO, and 1 more to ``vox_valid`` when the FIFO is empty
+
+Output FIFO
+~~~~~~~~~~~
+
+The FIFO's last entry is the ``vox_data`` register. The packer counts the beats that the FIFO holds and loads
+``out_space_ok`` at every edge with (held beats <= 2). A drain token issued in cycle s reaches the FIFO at edge
+s + 12 and counts from cycle s + 13, while ``out_space_ok`` in cycle s rests on the count of cycle s - 1. The
+count therefore misses the tokens of at most 14 cycles (s - 13 to s), which with ``LANES`` voxels a cycle and up
+to 8 - ``LANES`` voxels waiting in the assembly register make at most floor((8 - LANES + 14 LANES) / 8) beats:
+4 with two lanes and 2 with one. The FIFO holds these and the two beats of the threshold, 6 beats with two lanes
+and 4 with one. While ``vox_ready`` is 1 the FIFO never holds more than one beat, so ``out_space_ok`` stays 1.
+
+The sequencer must use ``out_space_ok`` in the issue decision of the cycle itself. A further register on the way
+lengthens the window by a cycle and needs the packer's ``LATENCY`` parameter raised by one.
+
+``out_idle`` is a register too. It is 1 when in the cycle before the FIFO and the assembly register were empty and
+no stage from the lane input on held a valid token. It does not see the fetch pipeline: after its last issue in
+cycle s, the sequencer can take ``out_idle`` = 1 as the end of the output from cycle s + 6 on.

@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by people who had no part in it and who had only the requirements and
+the plan to read. They worked concrete cases through it step by step, recomputed its budgets and reported only
+faults that they could show with a failing case. R1 to R11 are those faults. A second review of the design with
+these fixes in place found C1 to C6. Every fix below is part of the design as specified, and a later change to
+the architecture gets the same review.
+
+The budgets that the reviews recomputed and found sound (outline, band height, pin counts, port budgets, the SRAM
+read after the falling edge and the static IR drop) are derived in *Specification*.
+
+Testbench runs are runs of the top-level testbench with ``+test=NAME``. Runs marked planned do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - R1
+     - A status read launched ``s_axil_rdata`` from a core-clock register between ``axi_clk`` edges. With
+       12.5 ns of output delay the data had to reach the pin within 12.1 ns of the ``axi_clk`` edge, which left
+       about -0.9 ns of slack before the read mux.
+     - serious
+     - Every ``s_axil_`` signal is registered on ``axi_clk`` at the north pins, and only register-to-register
+       paths cross between the clocks.
+     - ``+test=regs``. Sign-off run: ``func`` setup and port budgets at the slow corner (planned).
+   * - R2
+     - During shift a 0 passing through a reset synchronizer reset the whole domain, chains included, so the
+       unload read zeros.
+     - serious
+     - In ``test_mode`` each domain takes its reset from its port.
+     - Scan shift simulation through every chain (planned). Crossings check in both modes (planned).
+   * - R3
+     - ``axi_rst_n`` falling just before the core edge that took an AXI write let the table see the strobe with a
+       half-cleared address. ``rst_n`` falling as an AR was accepted left ``arready`` high with no read pending,
+       and the master hung.
+     - serious
+     - The AXI address and data registers have no reset. Both edges of each reset are synchronized, and the core
+       reset waits for the slave to stop accepting.
+     - ``+test=core_reset``, ``+test=axi_reset``, ``+test=both_resets``, each reset in every cycle of an AXI write
+       and read. Crossings check (planned).
+   * - R4
+     - In back-to-back frames the last tile was drained by the read-only pass and again by the next frame's
+       first pass, 65,664 beats for a 512-tile frame of 65,536. After reset the first tile sent uninitialized SRAM
+       contents.
+     - serious
+     - The first tile of a frame drains nothing, and a read-only pass drains the last tile.
+     - ``+test=frames``, which counts the beats of each frame and checks every voxel. ``+test=backpressure``.
+   * - R5
+     - Software changed an angle's SX from 24 to 32 while its footprint loaded. The controller kept sending three
+       beats a row, the loader counted four, and every later footprint was shifted until the frame hung.
+     - serious
+     - Angle-table and geometry writes while a frame runs end with SLVERR, change nothing and set
+       TABLE_REFUSED.
+     - ``+test=midframe``
+   * - R6
+     - A stepped tile origin of 11.9996 against the controller's exact 12.0003 gave F_x = 10 in the block and 12
+       in the controller. Every x corner of the pass was read two samples off, and the block's own check could not
+       see it.
+     - serious
+     - Each tile origin is computed exactly, as ORIGIN plus the output index times the steps, in the fixed-point
+       format of *Interface*.
+     - ``model/test_model.py``: origins against the independent controller model over a full 64 x 64 x 128
+       frame, including origins on even integers. ``+test=workload``.
+   * - R7
+     - A tile steered 20 degrees in azimuth and elevation at once needs a footprint of 24 x 14 x 18 samples,
+       which the fixed word address {m_z[2:0], m_y[2:0], m_x[3:2]} could not hold.
+     - serious
+     - Words are stored in load order with the angle's row and plane pitches, so any footprint of up to 8,192
+       samples fits.
+     - ``+test=steer2020``. ``model/test_model.py`` on the same case.
+   * - R8
+     - With ``LANES`` = 1 nothing wrote A1, the packer never completed a beat and ``vox_valid`` stayed low.
+     - moderate
+     - One lane takes both voxels of a pair on consecutive cycles and addresses A0 or A1 by i parity.
+     - ``LANES`` = 1 regression, a second testbench top in the project's test target (planned).
+   * - R9
+     - The pocket east of the top bank row (about 343 x 477 um) was to hold the register table. Its 2,900 scan
+       flops and 3,600 other cells fill about 63% of it before taps, buffers and the clock tree, too dense to route
+       on four signal layers.
+     - moderate
+     - The register table stands in the band beside the coordinate generators. Only the AXI slave uses the
+       pocket.
+     - Floorplan check, and local density and the congestion map at global route (planned).
+   * - R10
+     - The cell limit of 70,000 admits 105,000 synthesized cells against a plan of about 35,000.
+     - moderate
+     - No change. The limit is a ceiling set at twice the estimate, because synthesis settings alone move the
+       count by half. The planned size stays about 35,000.
+     - First synthesis run record (synth-1), with cells by unit against the estimate (planned).
+   * - R11
+     - Only ``dout1``, ``clk1`` and ``addr1[0:1]`` are on the macro's read edge. An address register beside the
+       read pins was 0.35 to 0.5 mm from seven of the nine address bits, through soft-blocked channels.
+     - moderate
+     - The bank address register stands at the band end of the channel between banks, and the channel's routing
+       budget counts these nets.
+     - Channel budget in the floorplan check, and the congestion map at global route (planned).
+   * - C1
+     - With OFFSET_X = -6 and SX = 24 the first pair of a row needs words 0 and 1 of an x-even bank, and on every
+       other row word 1 is the older held word. Replacing the older word dropped word 1, which the same pair still
+       needed.
+     - serious
+     - A missing word replaces a held word that the pair does not need, and the older one only when neither is
+       needed. The tags follow the same rule.
+     - ``+test=heldword``. ``model/test_model.py``: the held-word case.
+   * - C2
+     - During a core reset the AXI slave still accepted addresses, and the reset core never finished those
+       transactions.
+     - serious
+     - The core's reset is delayed until the slave, through ``core_up``, has dropped its ready outputs. Open
+       transactions end with SLVERR.
+     - ``+test=core_reset``, ``+test=both_resets``
+   * - C3
+     - The timing of every crossing path assumed no skew between the ``clk`` and ``axi_clk`` pins, although the
+       hold uncertainty is only 50 ps.
+     - serious
+     - At most 100 ps of pin skew is specified for integration and added to the uncertainty between the clocks.
+     - Sign-off run: setup and hold between the clocks at the slow and fast corners (planned).
+   * - C4
+     - An asynchronous core reset changed registers that the AXI domain samples without synchronizers, at any
+       point of the ``axi_clk`` cycle.
+     - serious
+     - Both edges of each reset are synchronized into its own domain, so every crossing stays register to
+       register on related clocks.
+     - Crossings check (planned). ``+test=core_reset``, ``+test=axi_reset``, ``+test=both_resets`` from a random
+       start state.
+   * - C5
+     - A core reset in the middle of a footprint restarted the loader while the controller went on with the rest
+       of the footprint, so every later footprint was misaligned.
+     - serious
+     - A core reset restarts the controller's source stream and cancels its pending beat, which integration must
+       provide.
+     - ``+test=core_reset``
+   * - C6
+     - A START with no enabled angle ran a frame without passes, whose read-only pass sent one tile of stale
+       sums.
+     - moderate
+     - START is refused with SLVERR and sets START_REFUSED.
+     - ``+test=midframe``

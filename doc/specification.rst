@@ -1,0 +1,435 @@
+Specification
+=============
+
+The compounder resamples up to eight steered sub-volumes of the scanner's 3-D acquisition into one output voxel
+grid. Every output voxel takes a trilinear interpolation from each enabled angle, weighted per angle, and the
+weighted sum is divided by the sum of the weights. The block is one flat sky130hd layout with about 35,000 standard
+cells and ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, clocked at 80 MHz. Its ports, registers and
+arithmetic are specified in *Interface*, and its modules and the signals between them in *Microarchitecture*.
+
+Data flow
+---------
+
+A frame is walked tile by tile. A tile is 16 x 8 x 8 output voxels along i, j and k. For each tile the block runs
+one pass for each enabled angle, in ascending angle order, and each pass visits the tile's 1,024 voxels as 512
+pairs. Lane 0 takes the even-i voxel of a pair and lane 1 the odd one.
+
+Source samples arrive on the west port, eight to a beat, in the order of the passes. The loader writes the
+footprint of the next pass into one half of the source banks while the current pass reads the other half, and a
+pass starts only when its footprint has fully loaded. For every voxel a coordinate generator gives the base corner
+and three 10-bit fractions. The fetch reads the eight corner samples from the eight source banks, the lane
+interpolates and multiplies by the angle's weight, and the accumulator adds the update to the voxel's running sums
+in A0 or A1. The first pass of a tile writes the update in place of adding it.
+
+The sums that the first pass of a tile reads before overwriting them belong to the finished previous tile. They
+go through the normalizer and the output packer to the voxel port on the east edge. The first tile of a frame has
+no previous tile, so its first pass drains nothing and discards what it reads. After the last tile a read-only
+pass drains it. A frame therefore gives exactly one voxel beat for every eight voxels, and back-to-back frames
+never drain a tile twice.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - unit
+     - function
+     - placed
+   * - ``source_port``
+     - two-entry skid buffer, so ``src_ready`` comes straight from a register
+     - at the west pins
+   * - ``loader``
+     - steers each beat's even-x samples to the x-even bank and its odd-x samples to the x-odd bank of the beat
+       row's (y, z) parity, one word each
+     - west end of the band
+   * - ``sequencer``
+     - frame, tile, angle and pair walk, footprint origins, hand-over of source halves, issue and stalls
+     - band
+   * - ``reg_table``
+     - control and status registers, frame geometry and the eight-angle table, in the core domain
+     - band, beside the coordinate generators
+   * - ``coord_gen``
+     - one per lane: source coordinate, base corner, fractions, validity and bank word addresses
+     - band
+   * - ``fetch_ctrl``, ``bank_fetch``
+     - held-word tags and stalls, bank address and read registers, bank-side select
+     - beside each source bank
+   * - ``corner_select``, ``interp_lane``
+     - corner registers, seven interpolations and the weight multiply, per lane
+     - centroid of the banks' read pins
+   * - ``accumulator``
+     - read-modify-write of A0 (even i) and A1 (odd i)
+     - east end of the band
+   * - ``normalizer``, ``output_packer``
+     - rounded division, packing into beats, output FIFO
+     - at the east pins
+   * - ``axi_slave``
+     - AXI4-Lite slave in the AXI domain
+     - pocket at the north pins
+
+Coordinates
+~~~~~~~~~~~
+
+The coordinate generator computes the source coordinate of each tile's first voxel exactly, as ORIGIN + i STEP_I
++ j STEP_J + k STEP_K in 28 bits with 14 fractional bits, and steps only within the tile from there. The footprint
+origin F therefore comes out bit for bit equal to the frame-memory controller's. A stepped tile origin with an
+error below one LSB would still move F by two samples whenever the exact s(T) + OFFSET lies within that error of
+an even integer, and the block's own footprint check could not see the shift.
+
+Control
+~~~~~~~
+
+The access rules are those of *Interface*, section Access rules. Two of them keep the source stream in step. A
+write to the angle table or geometry while a frame runs is refused, because the frame-memory controller derives
+the footprint sequence from the same registers and a changed footprint size shifts every later beat. A START with
+no enabled angle is refused, because such a frame has no pass to fill the tile that its read-only pass would
+drain.
+
+Throughput and size parameter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass issues at least 512 pairs, one a cycle, and a pair stalls when a bank needs two words that it does not
+hold. The largest footprint of the test workload is 24 x 14 x 12 samples, that is 504 beats, so a full-rate source
+loads the next footprint while the current pass runs. The required 1.3 updates per cycle give
+1.3 x 80 MHz = 104 M updates per second. A 64 x 64 x 128 volume from five angles takes 5 x 524,288 = 2.62 M
+updates, so the block compounds about 40 volumes a second. The pair-walk model gives about 1.76 updates per cycle
+on the workload with two lanes.
+
+``LANES`` is 2. One lane retires at most one update a cycle, which is below the requirement, so ``LANES`` = 1 is
+kept as a function-only configuration. In it lane 0 takes both voxels of a pair on consecutive cycles and its
+accumulator address selects A0 or A1 by the voxel's i parity. The normalizer and packer then take one voxel a
+cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - use
+     - word
+     - organization
+   * - S0 to S7
+     - source bank k holds the samples of global parity (x, y, z) = (k[0], k[1], k[2])
+     - four 8-bit samples
+     - two halves of 256 words, 1,024 samples a half
+   * - A0, A1
+     - accumulation banks, A0 the even-i and A1 the odd-i voxels of a tile
+     - {wsum[11:0], sum[19:0]}
+     - 512 words, address k * 64 + j * 8 + i / 2
+
+Every macro stands behind the ``sram_512x32`` wrapper, in which port 0 writes and port 1 reads. In ``test_mode``
+the wrapper deselects both ports, so scan patterns never read or write the arrays. The macro has only a typical
+Liberty view (tt, 1.8 V, 25 C). Sign-off derates it by 10%, and every figure below that rests on it is marked as
+an estimate. Read data leave 0.38 to 0.53 ns after the falling clock edge. The Liberty's 0.04 ns slew limit on
+address and mask pins is met by no cell, so the flow times the macro with a run-time copy of the Liberty without
+that limit and sets a maximum transition of 0.5 ns on those pins in the SDC.
+
+Source bank layout
+~~~~~~~~~~~~~~~~~~
+
+Samples are stored relative to the footprint origin F, which is even on all three axes, so a sample's global parity
+names its bank. On each axis the local index in a bank is m = floor((n - F) / 2). One word holds four consecutive
+m_x at the same m_y and m_z, so a beat of eight x samples fills one word in each of two banks. Words are kept in
+load order, with a row pitch of SX / 8 words and a plane pitch of SY / 2 rows::
+
+   word = half * 256 + (m_z * SY/2 + m_y) * SX/8 + m_x / 4
+
+A footprint takes SX SY SZ / 32 words of each bank. The limit of 256 words a half gives the footprint limit of
+8,192 samples, and any shape within it fits. A tile steered 20 degrees in azimuth and in elevation at once needs
+24 x 14 x 18 samples, which is 189 words a bank.
+
+Fetch pipeline
+--------------
+
+A fetch takes four cycles from the bank address register (edge 0) to the corner samples registered at the lane
+(edge 4). The macro captures the address at edge 1 and its read data are registered beside its read pins at
+edge 2. At edge 3 each bank selects, for each lane, the one sample that the lane needs, and at edge 4 corner c of
+a lane takes bank c XOR the parity of the lane's base corner. Because a cell's eight corners lie in eight
+different banks, every bank gives each lane one sample, so 128 bits (eight banks, two lanes, eight bits) cross
+the band instead of 256.
+
+Each bank holds the two words that it read last. A word that the pair needs and that the bank does not hold is
+read into the slot whose word the pair does not need, and into the older slot only when neither held word is
+needed. The tags follow the same rule. When a bank misses both words of a pair, the pair stalls one cycle. Tags
+are cleared at reset and at the start of every pass. The registers, slots and tags are given in
+*Microarchitecture*, section Fetch pipeline.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name)
+     - port
+     - period in ``func``
+     - period in ``shift``
+     - uncertainty, hold and setup
+   * - ``core_clk``
+     - ``clk``
+     - 12.5 ns
+     - 40 ns
+     - 0.05 ns, 0.375 ns
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 25 ns
+     - 40 ns
+     - 0.05 ns, 0.375 ns
+   * - between the two
+     -
+     - 12.5 ns
+     -
+     - 0.15 ns, 0.475 ns
+
+``axi_clk`` is divided from ``clk`` outside the block, and its rising edges coincide with every other rising edge
+of ``clk``. The SDC creates both clocks at their ports with edges at 0, and the sign-off configuration declares
+them related. There is no synchronizer between the domains. Every path between them is register to register and
+timed in one core period. The two pins may differ by at most 100 ps in arrival, and the constraints add this to
+the uncertainty between the clocks (0.05 + 0.1 and 0.375 + 0.1 ns). The two trees are balanced against each other
+at the crossing.
+
+Every ``s_axil_`` input and output is registered on ``axi_clk`` at the north pins, so the AXI port budget holds
+and only register-to-register paths cross between the clocks.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each passes through ``reset_sync``, whose two
+flip-flops have no reset, so both the assertion and the release are synchronized into the domain. The core
+domain delays its synchronized reset by four more ``clk`` cycles before it reaches the core's registers. A
+register ``core_up`` falls two cycles after the synchronized core reset falls and rises two cycles after the
+core's own reset has ended. The AXI slave samples ``core_up`` directly, because it is launched on the related
+core clock. While ``core_up`` is 0 the slave holds its ready outputs low and ends every open transaction with
+SLVERR. The slave has therefore stopped accepting before the registers behind it are reset.
+
+A core reset also restarts the frame-memory controller's source stream and cancels its pending beat. The block
+holds ``src_ready`` low for the whole reset and then expects the first beat of the next frame's first footprint.
+The minimum reset lengths and what each reset clears are given in *Interface*, section Resets.
+
+Registers that hold only data (datapath, FIFO storage, AXI address and data) have no reset. Every valid bit,
+state register, counter and handshake register has one.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+     - port delays
+   * - ``func``
+     - 0
+     - 0
+     - 80 MHz and 40 MHz
+     - as in Port budgets
+   * - ``shift``
+     - 1
+     - 1
+     - both 25 MHz
+     - 40% of the period in and out on every data and scan port
+
+The block is full scan. Every flip-flop except the first stage of each synchronizer is a scan flop. Chains 0 to 7
+run on ``clk`` and chain 8 on ``axi_clk`` (``scan_in[8:0]``, ``scan_out[8:0]``). With the size estimate's 7,800
+registers, of which about 150 are in the AXI domain, each core chain holds about 950 flops. The scan ports stand in
+the RTL with ``scan_out`` tied low. The flops are swapped after the floorplan and stitched by location after the
+first global placement.
+
+In ``test_mode`` each domain takes its reset from its port, bypassing the synchronizer and the core's reset delay.
+A pattern shifted through those flops then never resets a chain.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp_1`` cells behind the ``clock_gate`` wrapper, with the test enable
+taken from ``scan_en``. They gate the register table and the pipeline stages while they stall. The clock trees use
+clock buffers and inverters only.
+
+Port budgets
+------------
+
+The budgets hold at the slow corner (ss, 1.60 V, 100 C) with 5% OCV. Inside the block a port path has the period
+less the external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - derivation
+     - budget
+     - consequence
+   * - ``src_`` in and out
+     - 12.5 - 8.1 - 0.375
+     - 4.0 ns
+     - the input register and the ``src_ready`` register stand at the west pins. Steering the beat into the bank
+       write ports takes the next cycle.
+   * - ``vox_`` in and out
+     - 12.5 - 5.6 - 0.375
+     - 6.5 ns
+     - output FIFO and ``vox_valid`` register near the east pins
+   * - ``s_axil_`` in and out
+     - 25 - 12.5 - 0.375
+     - 12.1 ns
+     - registered on ``axi_clk`` at the north pins
+   * - ``clk`` to ``axi_clk`` and back
+     - 12.5 - 0.375 - 0.1
+     - 12.0 ns
+     - one core period, register to register
+   * - SRAM read to bank read register (estimate)
+     - 12.5 - 6.25 - 0.53 x 1.1 - 0.375
+     - 5.3 ns
+     - bank read register beside the read pins
+
+Port drivers are ``sky130_fd_sc_hd__buf_4`` (``clkbuf_8`` on the clocks) and output loads are 20 fF.
+
+Floorplan
+---------
+
+The ten macros cover 10 x 683.1 x 416.54 um = 2.85 mm2. The standard cells are estimated at 0.40 mm2 (7,800 scan
+flops at about 28 um2 and 26,000 other cells at about 7 um2). At 44% utilization the core needs
+(2.85 + 0.40) / 0.44 = 7.38 mm2, which at 3:2 is 3,326 x 2,217 um. On the site grid this is 7,230 sites of
+0.46 um by 815 rows of 2.72 um, 3,325.8 x 2,216.8 um. The outline joins the specification's limits at RTL
+freeze, from the measured cell area.
+
+The source banks form two rows of four, 60 um in from the north and south core edges and from the west edge,
+with 60 um channels between them. A row is 4 x 683.1 + 3 x 60 = 2,912.4 um long. The logic band between the rows
+is 2,216.8 - 2 x (60 + 416.54) = 1,264 um tall. East of the top row a pocket of 3,325.8 - 60 - 2,912.4 = 353 um by
+476.5 um remains, about 343 um wide inside the macro halo. A0 and A1 stand one above the other at the east end of
+the band and take 2 x 416.54 + 60 = 893 um of its height.
+
+::
+
+                      north edge                         AXI4-Lite pins
+     +------------------------------------------------------------------+
+     | S4 (MX)       S5 (MX)       S6 (MX)       S7 (MX)    | axi_slave |
+     | address and read registers along the read edges      +-----------+
+     |                                                                  |
+     | loader  sequencer  reg_table  coord_gen     A0 (MX)   normalizer |
+ src |                 lanes at the centroid                  output     | vox
+     |                 of the read pins            A1 (R0)   packer     |
+     |                                                                  |
+     | address and read registers along the read edges                  |
+     | S0 (R0)       S1 (R0)       S2 (R0)       S3 (R0)                |
+     +------------------------------------------------------------------+
+                south edge, centre: clk, rst_n, scan
+
+The bottom row is R0 and the top row MX, so every macro's read data (``dout1``) and read clock face the band and
+its write data face the die edge. The write buses run from the loader in the outer channels. On the macro,
+``addr1[2:6]`` and ``csb1`` sit on the east side, ``addr1[7:8]`` on the write edge and port 0's control on the west
+side. Each channel between banks therefore carries one bank's read address and the next bank's write control, about
+16 nets against about 87 met2 and 43 met4 tracks in the 40 um left inside the halos. The bank address register
+stands at the band end of that channel. The lanes sit at the centroid of the read pins, about (1,512, 1,108) um.
+The read pins of S0 are centred about 1,115 um west of it and 632 um below it, so the longest crossbar net is about
+1.75 mm long and has one cycle. The register table sits in the band beside the coordinate generators, and only the
+AXI slave and its port registers use the pocket.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+   * - west
+     - ``src_valid``, ``src_ready``, ``src_data[63:0]``
+     - 66
+   * - east
+     - ``vox_valid``, ``vox_ready``, ``vox_data[63:0]``
+     - 66
+   * - north, over the pocket
+     - ``axi_clk``, ``axi_rst_n`` and the AXI4-Lite channels
+     - 108
+   * - south, centre channel
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 22
+
+The 108 north pins take 3.2 um each over the 343 um pocket, and the 22 south pins 2.7 um each in the 60 um
+channel between S1 and S2. Macros keep a 10 um halo and sit on the manufacturing grid, each with its top edge
+placed just above a multiple of 6.9 um, which routes cleanly with these macros. Channels carry soft placement
+blockages, and bank-side registers are held beside their bank's read pins by regions.
+
+Power grid
+----------
+
+Standard-cell rails run on met1. Met4 straps 1.6 um wide at a 27.14 um pitch stand upright over the logic, and met5
+straps 1.6 um wide at a 27.2 um pitch per net run east to west across the whole die, macros included, joined to
+each macro's met4 ``vccd1`` and ``vssd1`` stripes. Signals route on met1 to met4. The block's supply pins are the
+met5 strap ends on the west and east edges, and sign-off feeds the grid there only.
+
+The static drop must stay within 3% of 1.8 V, 54 mV on each rail. The current is estimated as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - derivation
+     - power
+   * - one SRAM (estimate)
+     - 13.8 pJ per clock edge x 2 edges x 2 ports x 80 MHz = 4.4 mW, plus the 4 mW that the limits add
+     - 8.4 mW
+   * - ten SRAMs (estimate)
+     -
+     - 84 mW
+   * - cells
+     - (7,800 x 12 fF + 34,000 x 10 fF x 0.1) x (1.8 V)^2 x 80 MHz
+     - 33 mW
+   * - block
+     - 117 mW / 1.8 V
+     - 65 mA
+
+The cell figure counts 12 fF of flop and tree capacitance switched every cycle for each register, and 10 fF for
+each other cell at an activity of 0.1. The sign-off power run, with the workload's activity, replaces it.
+
+Each net has 2,216.8 / 27.2 = 81 met5 straps of 3,325.8 / 1.6 = 2,079 squares at 0.0285 ohm/sq, 59 ohm each. A
+strap fed at both ends with a uniform load drops I R / 8 at its middle. With the current spread evenly, 65 mA / 81
+= 0.80 mA a strap drops 6.0 mV (0.33%). A strap over a bank row carries the current of four macros, shared by the
+15 straps that cross a macro, plus its share of the cells: 4 x 4.7 mA / 15 + 0.23 mA = 1.45 mA, which drops 10.7 mV
+(0.6%, estimate). The met4 straps and met1 rails between met5 straps are short enough to add little, so the kit's
+grid pitches keep the drop well inside 3%, and no denser grid is planned.
+
+Size estimate
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - cells
+   * - register table and AXI slave
+     - 2,900
+     - 6,500
+   * - coordinate generators, sequencer and footprint origins
+     - 1,000
+     - 6,500
+   * - loader and source port
+     - 250
+     - 1,200
+   * - bank-side registers and selects
+     - 900
+     - 3,500
+   * - lane-side crossbar and corner registers
+     - 130
+     - 1,800
+   * - interpolation lanes and weight multiply, two lanes
+     - 1,700
+     - 9,800
+   * - accumulator, normalizers, packer and voxel port
+     - 900
+     - 4,700
+   * - total
+     - 7,780
+     - 34,000
+
+The specification's cell limit of 70,000 is a ceiling on the synthesized netlist, set at twice this estimate
+because synthesis settings alone move the count by half. The first synthesis reports its cells by unit against
+this table.
+
+Status
+------
+
+RTL freeze has not been declared. The outline above is the planned one and will be fixed from the measured cell
+area at freeze. Figures in this document that rest on the SRAM's typical-only Liberty are estimates until
+sign-off measures them.
