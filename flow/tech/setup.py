@@ -1,0 +1,234 @@
+#!/usr/bin/env python3
+import os
+import re
+import sys
+from pathlib import Path
+
+PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A"
+CELLS = PDK / "libs.ref/sky130_fd_sc_hd"
+MACROS = PDK / "libs.ref/sky130_sram_macros"
+RC_RULES = PDK / "libs.tech/openlane"
+
+SLOW_LIB = CELLS / "lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
+SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+SRAM_LIB = MACROS / f"lib/{SRAM}_TT_1p8V_25C.lib"
+SRAM_LEF = MACROS / f"lef/{SRAM}.lef"
+
+CLOCK_LAYERS = ["met3", "met4"]
+
+# one layer each way for signal wires before routing
+ESTIMATE_LAYERS = ["met2", "met3"]
+
+# routing layers as the extraction rules number them
+RULE_LAYERS = {1: "li1", 2: "met1", 3: "met2", 4: "met3", 5: "met4", 6: "met5"}
+VIA_LAYERS = ["mcon", "via", "via2", "via3", "via4"]
+
+# cell classes
+BARRED = [r"lpflow_", r"probe"]
+ANTENNA = [r"diode_"]
+HOLD = [r"dlygate", r"dlymetal", r"clkdlybuf"]
+CLOCK = [r"clkbuf_", r"clkinv_", r"clkinvlp_"]
+
+
+def library_cells(path):
+    names = []
+    for line in path.read_text().splitlines():
+        found = re.match(r"\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", line)
+        if found:
+            names.append(found.group(1))
+    return sorted(set(names))
+
+
+def matching(names, patterns):
+    return [name for name in names if any(re.search(rf"__{pattern}", name) for pattern in patterns)]
+
+
+def write_list(path, names):
+    path.write_text("".join(f"{name}\n" for name in names))
+
+
+def write_cell_lists(out):
+    names = library_cells(SLOW_LIB)
+    barred = matching(names, BARRED)
+    antenna = matching(names, ANTENNA)
+    hold = matching(names, HOLD)
+    clock = matching(names, CLOCK)
+    if not (barred and antenna and hold and clock):
+        sys.exit(f"setup: a cell class is empty in {SLOW_LIB}")
+
+    # signal logic never uses any of these; each later step frees only its own class
+    write_list(out / "dont_use.txt", barred + antenna + hold + clock)
+    write_list(out / "antenna_cells.txt", antenna)
+    write_list(out / "hold_cells.txt", hold)
+    write_list(out / "clock_cells.txt", clock)
+    return barred + antenna + hold + clock
+
+
+def write_sram_lib(out):
+    # The view limits the address and mask buses to 0.04 ns, which no cell meets. The copy drops
+    # those limits, and the design limit of the constraints holds the pins instead.
+    text = SRAM_LIB.read_text().splitlines(keepends=True)
+    kept = []
+    bus = None
+    dropped = 0
+    for line in text:
+        opened = re.match(r"\s*bus\s*\(\s*(\w+)\s*\)", line)
+        if opened:
+            bus = opened.group(1)
+        if bus and re.match(r"(addr|wmask)\d$", bus) and re.match(r"\s*max_transition\s*:\s*0\.04\s*;", line):
+            dropped += 1
+            continue
+        kept.append(line)
+    if dropped != 3:
+        sys.exit(f"setup: expected 3 slew limits on address and mask buses in {SRAM_LIB}, found {dropped}")
+    path = out / SRAM_LIB.name
+    path.write_text("".join(kept))
+    return path
+
+
+def write_sram_lef(out):
+    # The macro's view states no antenna figures, so repair can't see its gates. Each input pin gets
+    # the gate area that lets the flow repair the nets into it.
+    lines = SRAM_LEF.read_text().splitlines(keepends=True)
+    result = []
+    added = 0
+    for line in lines:
+        result.append(line)
+        if re.match(r"\s*DIRECTION\s+INPUT\s*;", line):
+            indent = re.match(r"(\s*)", line).group(1)
+            result.append(f"{indent}ANTENNAGATEAREA 0.06 ;\n")
+            added += 1
+    if added == 0:
+        sys.exit(f"setup: no input pins in {SRAM_LEF}")
+    path = out / SRAM_LEF.name
+    path.write_text("".join(result))
+    return path, added
+
+
+def parse_rules(path):
+    tables = {}
+    widths = {}
+    key = None
+    rows = []
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "Metal" and len(words) >= 4 and words[3].isdigit():
+            key = tuple(words[1:])
+            rows = []
+        elif words[0] == "DIST" and key:
+            widths[key[0]] = float(words[-1])
+        elif words[0] == "END" and key:
+            tables[key] = rows
+            key = None
+        elif key and re.match(r"[0-9.]", words[0]):
+            rows.append([float(word) for word in words])
+    return tables, widths
+
+
+def interpolate(rows, spacing, column):
+    if spacing <= rows[0][0]:
+        return rows[0][column]
+    for low, high in zip(rows, rows[1:]):
+        if low[0] <= spacing <= high[0]:
+            share = (spacing - low[0]) / (high[0] - low[0])
+            return low[column] + share * (high[column] - low[column])
+    return rows[-1][column]
+
+
+def layer_pitches(tech_lef):
+    pitches = {}
+    layer = None
+    for line in tech_lef.read_text().splitlines():
+        named = re.match(r"\s*LAYER\s+(\S+)\s*$", line)
+        if named:
+            layer = named.group(1)
+        found = re.match(r"\s*PITCH\s+([0-9.]+)", line)
+        if found and layer in RULE_LAYERS.values():
+            pitches[layer] = float(found.group(1))
+    return pitches
+
+
+def layer_rc(rules, pitches):
+    # A minimum-width wire between two neighbours at the routing pitch, over the layer below and
+    # under the layer above, with both couplings counted to ground. Resistance is the rules' own.
+    tables, widths = parse_rules(rules)
+    values = {}
+    for index, layer in RULE_LAYERS.items():
+        stacked = (str(index), "OVER", str(index - 1), "UNDER", str(index + 1))
+        plain = (str(index), "OVER", str(index - 1))
+        rows = tables.get(stacked) or tables[plain]
+        resistance_rows = tables[(str(index), "RESOVER", "0")]
+        spacing = pitches[layer] - widths[str(index)]
+        coupling = interpolate(rows, spacing, 1)
+        fringe = interpolate(rows, spacing, 2)
+        values[layer] = (fringe + 2 * coupling, resistance_rows[0][3])
+    return values
+
+
+def via_resistance(tech_lef):
+    values = {}
+    layer = None
+    for line in tech_lef.read_text().splitlines():
+        named = re.match(r"\s*LAYER\s+(\S+)\s*$", line)
+        if named:
+            layer = named.group(1)
+        found = re.match(r"\s*RESISTANCE\s+([0-9.eE+-]+)\s*;", line)
+        if found and layer in VIA_LAYERS:
+            values[layer] = float(found.group(1))
+    return values
+
+
+def write_rc(out):
+    # cap in pF/um, resistance in kohm/um, as the Liberty units
+    files = {}
+    for corner in ("min", "nom", "max"):
+        tech_lef = CELLS / f"techlef/sky130_fd_sc_hd__{corner}.tlef"
+        values = layer_rc(RC_RULES / f"rules.openrcx.sky130A.{corner}.calibre", layer_pitches(tech_lef))
+        vias = via_resistance(tech_lef)
+        lines = []
+        for layer, (capacitance, resistance) in values.items():
+            lines.append(f"set_layer_rc -layer {layer} -capacitance {capacitance:.5e} -resistance {resistance:.5e}")
+        for via in VIA_LAYERS:
+            lines.append(f"set_layer_rc -via {via} -resistance {vias[via] / 1000:.5e}")
+        lines.append(f"set_wire_rc -signal -layers {{{' '.join(ESTIMATE_LAYERS)}}}")
+        lines.append(f"set_wire_rc -clock -layers {{{' '.join(CLOCK_LAYERS)}}}")
+        path = out / f"rc_{corner}.tcl"
+        path.write_text("\n".join(lines) + "\n")
+        files[corner] = (path, values, vias)
+
+    # the flow's own session, with the slow corner alone, and one with its slow and fast corners
+    (out / "layer_rc.tcl").write_text(files["max"][0].read_text())
+    lines = []
+    for name, corner in (("slow", "max"), ("fast", "min")):
+        _, values, vias = files[corner]
+        for layer, (capacitance, resistance) in values.items():
+            lines.append(f"set_layer_rc -corner {name} -layer {layer} -capacitance {capacitance:.5e} -resistance {resistance:.5e}")
+        for via in VIA_LAYERS:
+            lines.append(f"set_layer_rc -corner {name} -via {via} -resistance {vias[via] / 1000:.5e}")
+        lines.append(f"set_wire_rc -corner {name} -signal -layers {{{' '.join(ESTIMATE_LAYERS)}}}")
+        lines.append(f"set_wire_rc -corner {name} -clock -layers {{{' '.join(CLOCK_LAYERS)}}}")
+    (out / "layer_rc_corners.tcl").write_text("\n".join(lines) + "\n")
+    return files
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: python3 flow/tech/setup.py OUT_DIR")
+    out = Path(sys.argv[1])
+    out.mkdir(parents=True, exist_ok=True)
+
+    for path in (SLOW_LIB, SRAM_LIB, SRAM_LEF):
+        if not path.is_file():
+            sys.exit(f"setup: {path} is missing")
+
+    barred = write_cell_lists(out)
+    write_sram_lib(out)
+    _, pins = write_sram_lef(out)
+    write_rc(out)
+    print(f"setup: {len(barred)} cells barred from signal logic, {pins} macro input pins with gate area, in {out}")
+
+
+if __name__ == "__main__":
+    main()

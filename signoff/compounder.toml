@@ -1,0 +1,43 @@
+include = "signoff/compounder.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/synth/compounder.v"
+def = "build/place/compounder.def"
+gds = "build/final/compounder.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/compounder.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/compounder.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
+reason = "the SRAM view limits its address and mask pins to 0.04 ns, which no cell of the library drives; they are held to the design's 0.75 ns limit instead, and their setup tables do not change with slew"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement; the scan ports stand in the RTL with outputs tied low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted and released at any time; each reaches only the first stage of a two-stage synchronizer without reset in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "in scan test each domain takes its reset straight from its pin, which the tester holds inactive while the chains shift"
