@@ -9,6 +9,7 @@ TECH_FILES := $(TECH_DIR)/layer_rc.tcl
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all tech synth floorplan place picture check-floorplan test-check-floorplan ci-place FORCE
+.PHONY: cts route eco final gds views signoff
 
 all: place
 
@@ -62,3 +63,48 @@ test-check-floorplan:
 	@echo "check_floorplan fails on tests/cases/floorplan_breach.def as expected"
 
 ci-place: $(RESULTS)/place/checks.log check-floorplan test-check-floorplan
+
+# clock tree, routing and the eco on the routed block
+cts: $(RESULTS)/cts/$(DESIGN).odb
+
+route: $(RESULTS)/route/$(DESIGN).odb
+
+eco: $(RESULTS)/eco/$(DESIGN).odb
+
+$(RESULTS)/eco/$(DESIGN).def $(RESULTS)/eco/$(DESIGN).v: $(RESULTS)/eco/$(DESIGN).odb
+
+# GDS with the drawn cells and macros, and its picture
+PYTHON_EXE ?= python3
+KLAYOUT_VERSION = $(PYTHON_EXE) -c 'import klayout; print("klayout", klayout.__version__)'
+
+gds: $(RESULTS)/final/$(DESIGN).gds
+
+final: gds $(RESULTS)/final/$(DESIGN).png
+
+$(RESULTS)/final/inputs.sha256: FORCE $(RESULTS)/eco/$(DESIGN).def flow/lib/gds.py flow/settings.tcl
+	$(call hash_inputs,$(KLAYOUT_VERSION),$(TECH_DIR)/*.lef)
+
+$(RESULTS)/final/$(DESIGN).gds: $(RESULTS)/final/inputs.sha256
+	$(MEASURE) $(PYTHON_EXE) flow/lib/gds.py merge --settings flow/settings.tcl --tech-dir $(TECH_DIR) \
+	  --def $(RESULTS)/eco/$(DESIGN).def --out $@ > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
+	@$(REPORT_TIME)
+
+$(RESULTS)/final/$(DESIGN).png: $(RESULTS)/final/$(DESIGN).gds flow/lib/gds.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/lib/gds.py picture --gds $< \
+	  --layers $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp --out $@ > $(@D)/picture.log 2>&1 \
+	  || { tail $(@D)/picture.log; exit 1; }
+
+# hand-off views: abstract, netlist, constraints, and timing and parasitics at each corner
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+views: $(RESULTS)/final/$(DESIGN).gds $(RESULTS)/views/$(DESIGN).lef \
+  $(patsubst %,$(RESULTS)/views/$(DESIGN)_%.lib,$(VIEW_CORNERS))
+
+# A timing view counts the driving cell of each port into its arcs, so the views are written without them.
+$(RESULTS)/views/$(DESIGN)_views.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# the whole flow, then sign-off
+signoff: final views
+	signoff run signoff/$(DESIGN).toml

@@ -74,8 +74,8 @@ Resets
 ``reset_sync`` samples its port into two flip-flops without reset on its own clock, so both edges are
 synchronized. Its output is the port itself when ``test_mode`` is 1. The core domain delays its synchronized reset
 by four more ``clk`` cycles before it reaches the core's registers, and gives the AXI slave a register
-``core_up`` that falls two cycles after the synchronizer's output falls and rises two cycles after the core's own
-reset has ended. The slave samples ``core_up`` directly, since it is a register on the related core clock, and
+``core_up`` that falls with the synchronizer's output (a register ANDed with it) and rises two cycles after the
+core's own reset has ended. The slave samples ``core_up`` directly, since it is launched on the related core clock, and
 drops its ready outputs and answers every open transaction with SLVERR while ``core_up`` is 0. So the slave stops
 accepting before the core's registers are reset. In ``test_mode`` the core's registers take the port directly, past both the
 synchronizer and the delay, so that shifting a pattern through the delay flip-flops never resets the chains.
@@ -124,17 +124,44 @@ half * 256 + (m_z * SY/2 + m_y) * SX/8 + m_x / 4 at byte m_x mod 4.
 Held-word rule
 ~~~~~~~~~~~~~~
 
-Each bank holds two words (slots 0 and 1) and the sequencer keeps a copy of their addresses (tags). A lane whose
-voxel has weight 0 needs no word. For each bank, the words that the pair needs and that are not held are missing.
+Each bank holds two words (slots 0 and 1), and ``fetch_ctrl`` keeps a copy of their addresses (tags) and which of
+the two was filled first (the older). A lane whose voxel has weight 0 needs no word, and a word that both lanes
+need counts once. For each bank, the words that the pair needs and that no slot holds are missing. A read never
+replaces a slot whose word the pair needs:
 
 - None missing: the bank does not read.
-- One missing: the bank reads it into a slot whose word the pair does not need. If neither held word is needed,
-  it replaces the older of the two.
-- Two missing: the pair stalls for one cycle. The bank reads lane 0's word into the older slot, then lane 1's word
-  into the other.
+- One missing: the bank reads it into the slot whose word the pair does not need. If the pair needs neither held
+  word, the read replaces the older one.
+- Two missing: the pair stalls for one cycle. In the stall cycle the bank reads lane 0's word into the older slot.
+  In the next cycle only lane 1's word is missing, and the rule above puts it into the other slot.
 
-A pair is issued in the cycle of its last read, so it needs as many cycles as its worst bank. Tags are cleared at
-reset and at the start of every pass.
+A pair is issued in the cycle of its last read, so it needs as many cycles as its worst bank. A bank with one
+missing word reads it in the stall cycle of another bank too, and then reads nothing in the issue cycle. Tags
+are cleared at reset and at the start of every pass. The slot contents in cycle n + 3 are those that the tags
+show at the end of cycle n, since every read lands two edges after its decision and every select comes three
+edges after its issue.
+
+Replacing the older slot alone is not enough. With unit steps, no steering, OFFSET_X = -6 and SX = 24, the bank
+with even x and odd y ends a row holding words 1 and 2 of its row, with word 2 read last. The next row's first
+pair needs word 0 (lane 0) and word 1 (lane 1) of the same row. The read of word 0 must replace word 2, since
+replacing the older word 1 would leave lane 1 without its sample.
+
+Walk and issue
+~~~~~~~~~~~~~~
+
+Each ``coord_gen`` holds the exact source coordinate of its lane's voxel in a 28-bit walk register per axis. At
+the start of a pass it loads s(T) and, in the next cycle, adds STEP_I once for lane 1. From then on every step
+adds an exact constant of the pass: ``LANES`` * STEP_I within a row, STEP_J - (16 - ``LANES``) * STEP_I at the
+end of a row, and STEP_K - 7 * STEP_J - (16 - ``LANES``) * STEP_I at the end of a plane. The sequencer computes
+s(T) and the two end-of-row and end-of-plane steps of the next pass with one serial shift-add unit (about 300
+cycles) while the current pass runs, then F and F + S - 2 in two more cycles. Three stages follow the walk
+register: the base corner, fractions and the tests of the source volume and footprint; the local indices and the
+row and plane offsets; and the word address in each bank, which is the issue candidate.
+
+The walk register and the three stages hold together, behind one clock gate per lane, while the issue stage
+stalls. The issue stage stalls on a fetch conflict, and on a drain token while ``out_space_ok`` is 0. A pass
+starts when its footprint has loaded, its origin has been computed, and the previous pass has issued its last
+pair, which costs about nine cycles between passes.
 
 Passes
 ------
@@ -157,7 +184,14 @@ tile it runs a read-only pass that drains the last tile. Pass flags travel with 
 The first pass of the first tile of a frame has ``drain`` = 0. The loader fills the source half that the next
 pass will read while the current pass reads the other half. A pass starts only when its footprint has fully
 loaded, and the loader starts the next footprint only when the pass that last read that half has issued its last
-pair and that pair's reads have completed.
+pair and that pair's reads have completed. The sequencer pulses ``load_start`` with the half and sizes one cycle
+after the previous pass has started, and takes the footprint as loaded once ``load_busy``, after rising, is 0
+again. ``load_busy`` must therefore rise within a few cycles of ``load_start`` and fall only after the last word
+has been presented to the bank's write port.
+
+The frame ends when the read-only pass has issued its last pair, the token has left the fetch pipeline, eight
+further cycles have passed and ``out_idle`` is 1. Then ``frame_done`` pulses, and ``frame_busy`` falls unless
+``frame_continuous`` is 1, in which case the next frame starts in the same cycle.
 
 The sequencer issues a drain token only while ``out_space_ok`` from the packer is 1. The packer asserts it only
 while its FIFO has room for every voxel that could be in flight, counting tokens issued up to the cycle in which
@@ -176,7 +210,7 @@ Signals between units
      - to
      - signals
    * - ``reg_table``
-     - ``sequencer``, ``coord_gen``
+     - ``sequencer``
      - ``cfg_tiles_i_m1[3:0]``, ``cfg_tiles_j_m1[3:0]``, ``cfg_tiles_k_m1[4:0]``, ``cfg_angle_enable[7:0]``,
        ``cfg_origin[8][3][24]``, ``cfg_step[8][3][3][16]`` (angle, output axis i j k, source axis x y z),
        ``cfg_offset[8][3][8]``, ``cfg_size_x_m1[8][2]``, ``cfg_size_y_m1[8][4]``, ``cfg_size_z_m1[8][4]``,
@@ -194,16 +228,37 @@ Signals between units
    * - ``loader``
      - source banks, port 0
      - ``bank_wr_en[8]``, ``bank_wr_addr[9]``, ``bank_wr_data_even[32]``, ``bank_wr_data_odd[32]``
+   * - ``sequencer``
+     - ``coord_gen``
+     - ``pipe_enable`` (the clock gate's enable), ``walk_load``, ``walk_offset``, ``walk_row_end``,
+       ``walk_plane_end``; pass parameters ``pass_origin[3][28]`` (s(T)), ``pass_step_i[3][16]``,
+       ``pass_step_row[3][21]``, ``pass_step_plane[3][21]``, ``pass_fp_low[3][15]`` (F),
+       ``pass_fp_high[3][16]`` (F + S - 2), ``pass_src_high[3][11]`` (N - 2), ``pass_weight[8]``,
+       ``pass_read_only``, ``pass_row_words[3]`` (SX/8), ``pass_plane_words[7]`` (SX/8 * SY/2)
+   * - ``coord_gen``
+     - ``fetch_ctrl``
+     - per lane: ``cand_need``, ``cand_word[8][8]`` (word within the half, per bank), ``cand_byte[8][2]``
+   * - ``coord_gen``
+     - ``sequencer``
+     - per lane: ``cand_miss``, ``cand_parity[3]``, ``cand_frac[3][10]``, ``cand_weight[8]``
+   * - ``sequencer``
+     - ``fetch_ctrl``
+     - ``pass_start`` (clears the tags), ``pass_half``, ``cand_valid``; back: ``fetch_conflict``
    * - ``fetch_ctrl``
      - ``bank_fetch``
-     - per bank: ``rd_en``, ``rd_addr[9]``, ``rd_slot``; per bank and lane: ``lane_slot``, ``lane_byte[2]``
+     - per bank: ``rd_en``, ``rd_addr[9]``, ``rd_slot``; per bank and lane: ``lane_slot``, ``lane_byte[2]``,
+       decided in the issue cycle and registered by ``bank_fetch`` at edge 0
+   * - ``bank_fetch``
+     - source banks, port 1
+     - per bank: ``mem_rd_en``, ``mem_rd_addr[9]`` from the bank address register; back: ``mem_rd_data[32]``
    * - ``bank_fetch``
      - ``corner_select``
      - per bank and lane: ``bank_sample[8]``
    * - ``sequencer``
-     - ``corner_select``, ``interp_lane``
-     - token per lane: ``valid``, ``parity[3]`` of the base corner, ``frac[3][10]``, ``weight[8]``,
-       ``acc_addr[9]``, ``acc_bank``, ``first``, ``drain``, ``write``
+     - ``corner_select``
+     - token per lane, registered at edge 3: ``tok_valid``, ``tok_parity[3]`` of the base corner,
+       ``tok_frac[3][10]``, ``tok_weight[8]``, ``tok_acc_addr[9]``, ``tok_acc_bank``, ``tok_first``,
+       ``tok_drain``, ``tok_write``
    * - ``corner_select``
      - ``interp_lane``
      - per lane: ``corner[8][8]`` from the corner register, and the token without ``parity``
@@ -228,6 +283,12 @@ Signals between units
    * - ``output_packer``
      - ``sequencer``
      - ``out_space_ok``, ``out_idle`` (FIFO empty and no voxel in flight)
+
+Arrays are packed, with the first index listed outermost (``cfg_step[angle][output axis][source axis]``,
+``rd_addr[bank]``, ``lane_slot[bank][lane]``). ``corner_select`` drives the lane as ``lane_valid``,
+``lane_corner[8][8]``, ``lane_frac``, ``lane_weight``, ``lane_acc_addr``, ``lane_acc_bank``, ``lane_first``,
+``lane_drain`` and ``lane_write``. ``sequencer``, ``coord_gen`` and ``bank_fetch`` also take ``scan_en`` as
+the test enable of their clock gates.
 
 The accumulator address of a voxel at tile-local (i, j, k) is k * 64 + j * 8 + i / 2. Corner c of a lane is the
 sample at offset (c[0], c[1], c[2]) from the base corner, and ``frac`` is indexed x, y, z. With two lanes, lane

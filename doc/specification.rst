@@ -201,7 +201,7 @@ Resets
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each passes through ``reset_sync``, whose two
 flip-flops have no reset, so both the assertion and the release are synchronized into the domain. The core
 domain delays its synchronized reset by four more ``clk`` cycles before it reaches the core's registers. A
-register ``core_up`` falls two cycles after the synchronized core reset falls and rises two cycles after the
+signal ``core_up`` falls with the synchronized core reset and rises two cycles after the
 core's own reset has ended. The AXI slave samples ``core_up`` directly, because it is launched on the related
 core clock. While ``core_up`` is 0 the slave holds its ready outputs low and ends every open transaction with
 SLVERR. The slave has therefore stopped accepting before the registers behind it are reset.

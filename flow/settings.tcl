@@ -6,8 +6,12 @@ set cell_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lef $cell_dir/lef/sky130_fd_sc_hd.lef
 set slow_lib $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set cell_gds $cell_dir/gds/sky130_fd_sc_hd.gds
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram_master.lef
+set sram_gds $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$sram_master.gds
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.%s.calibre
 set supply_power VPWR
 set supply_ground VGND
 
@@ -16,6 +20,10 @@ set tech_sram_lef $sram_master.lef
 set tech_sram_lib ${sram_master}_TT_1p8V_25C.lib
 set tech_dont_use dont_use.txt
 set tech_layer_rc layer_rc.tcl
+set tech_layer_rc_corners layer_rc_corners.tcl
+set tech_clock_cells clock_cells.txt
+set tech_hold_cells hold_cells.txt
+set tech_antenna_cells antenna_cells.txt
 
 # floorplan
 set utilization 44
@@ -61,6 +69,27 @@ set supply_pin_length 3.2
 # routing
 set signal_layers met1-met4
 set clock_layers met3-met4
+set route_bottom_layer met1
+set route_top_layer met4
+# global routing keeps room on the lower layers for pin access, which detailed routing needs beside the sram pins
+set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# The sign-off antenna check reads four to eight times the met4 side-area ratio that the router's own check
+# gives, the most on sram inputs. Repair therefore keeps its own figure under a tenth of the limit.
+set antenna_ratio_margin 90
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew 0.15
+set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_balance_limit 40
+
+# timing repair
+set setup_margin 0.0
+set hold_margin 0.1
+
+# hand-off views, with the extraction rules of each corner
+set view_rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 
 # scan
 set scan_core_clock clk
@@ -81,7 +110,9 @@ set bank_region_span {120.0 40.0}
 set lane_patterns {*corner_select* *interp_lane*}
 set lane_region_aspect 1.5
 set region_density 0.5
-set place_density 0.6
+# The band has several times the room its cells need. At 0.6 they packed into a core whose register
+# table overflowed global routing, and 0.45 spreads them without a loss of slack.
+set place_density 0.45
 set tie_master sky130_fd_sc_hd__conb_1
 set tie_padding 1
 set placed_utilization_max 54

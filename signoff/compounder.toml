@@ -4,7 +4,7 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "build/synth/compounder.v"
-def = "build/place/compounder.def"
+def = "build/eco/compounder.def"
 gds = "build/final/compounder.gds"
 
 [[mode]]

@@ -1,0 +1,48 @@
+set tech_dir $::env(TECH_DIR)
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+set_thread_count $thread_count
+
+# cell names from a list of the technology set-up
+proc cell_list {name} {
+  global tech_dir
+  set stream [open $tech_dir/$name]
+  set cells {}
+  foreach line [split [read $stream] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      lappend cells {*}$line
+    }
+  }
+  close $stream
+  return $cells
+}
+
+# setup at the slow corner, hold at both
+define_corners slow fast
+read_liberty -corner slow $slow_lib
+read_liberty -corner fast $fast_lib
+foreach corner {slow fast} {
+  read_liberty -corner $corner $tech_dir/$tech_sram_lib
+}
+
+read_db $::env(START_DB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+read_sdc $::env(SDC)
+source $tech_dir/$tech_layer_rc_corners
+set_dont_use [cell_list $tech_dont_use]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+
+proc report_stage {stage} {
+  report_design_area
+  puts "$stage: setup wns [format %.3f [sta::worst_slack -max -corner slow]]\
+    tns [format %.3f [sta::total_negative_slack -max -corner slow]] at slow"
+  foreach corner {slow fast} {
+    puts "$stage: hold wns [format %.3f [sta::worst_slack -min -corner $corner]]\
+      tns [format %.3f [sta::total_negative_slack -min -corner $corner]] at $corner"
+  }
+}

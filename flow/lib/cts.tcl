@@ -1,0 +1,89 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/settings.tcl
+source $flow_dir/lib/corners.tcl
+
+# a buffer at every port
+buffer_ports
+detailed_placement
+
+# clock trees
+set clock_cells [cell_list $tech_clock_cells]
+unset_dont_use $clock_cells
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew
+set_dont_use $clock_cells
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# The builder may leave the AXI tree far ahead of the core tree, while every path between them is timed in
+# one core period. Clock buffers at the AXI root then bring its registers to the core registers' mean arrival.
+proc delay_clock_root {port master} {
+  global block
+  set net [[$block findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set index 0
+  while {[$block findInst ${port}_delay_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_delay_$index]
+  set output [odb::dbNet_create $block ${port}_delay_$index]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+set core_arrival [mean_clock_arrival core_clk slow]
+set axi_arrival [mean_clock_arrival axi_clk slow]
+set step 0.0
+set inserted 0
+while {$core_arrival - $axi_arrival > $step / 2.0} {
+  if {$inserted == $clock_balance_limit} {
+    error "cts: axi_clk still [format %.3f [expr {$core_arrival - $axi_arrival}]] ns ahead after $inserted buffers"
+  }
+  delay_clock_root axi_clk $clock_balance_buffer
+  incr inserted
+  estimate_parasitics -placement
+  set arrival [mean_clock_arrival axi_clk slow]
+  set step [expr {$arrival - $axi_arrival}]
+  set axi_arrival $arrival
+}
+puts [format "cts: %d buffers at the axi_clk root, mean arrivals core_clk %.3f and axi_clk %.3f ns at slow, %.3f and %.3f at fast" \
+  $inserted $core_arrival $axi_arrival [mean_clock_arrival core_clk fast] [mean_clock_arrival axi_clk fast]]
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_clock_latency -digits 3
+report_clock_skew -digits 3
+
+# timing repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set hold_cells [cell_list $tech_hold_cells]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+global_connect
+
+# report
+estimate_parasitics -placement
+report_stage cts
+report_clock_skew -digits 3
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+report_checks -path_delay max -corner slow -fields {fanout capacitance slew} > $stage_dir/setup_paths.rpt
+report_checks -path_delay min -corner fast -fields {fanout capacitance slew} > $stage_dir/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
+
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def

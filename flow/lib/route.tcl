@@ -1,0 +1,63 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/settings.tcl
+source $flow_dir/lib/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# global route
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# wires keep to the tracks, so any overflow stops the stage here
+if {[catch {global_route -keep_to_tracks -congestion_report_file $stage_dir/congestion.rpt -verbose} message]} {
+  puts "route: global route overflows, see $stage_dir/congestion.rpt"
+  write_db $stage_dir/global.odb
+  error "route: $message"
+}
+estimate_parasitics -global_routing
+report_stage global_route
+
+# repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set hold_cells [cell_list $tech_hold_cells]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage global_route_repaired
+
+# antennas
+set antenna_cells [cell_list $tech_antenna_cells]
+unset_dont_use $antenna_cells
+repair_antennas [lindex $antenna_cells 0] -ratio_margin $antenna_ratio_margin
+set_dont_use $antenna_cells
+check_antennas -report_file $stage_dir/antenna_global.rpt
+global_connect
+write_db $stage_dir/global.odb
+
+# detailed route
+detailed_route -output_drc $stage_dir/drc.rpt \
+  -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# report
+report_design_area
+set violations 0
+if {[file exists $stage_dir/drc.rpt]} {
+  set stream [open $stage_dir/drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+}
+puts "route: $violations violations after detailed route"
+check_antennas -report_file $stage_dir/antenna.rpt
+
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
