@@ -42,3 +42,52 @@ $(RESULTS)/place/checks.log: $(RESULTS)/place/$(DESIGN).odb flow/lib/check_place
 	  || { grep -E 'ERROR|FAIL|check:' $@.new | tail -20; exit 1; }
 	@mv $@.new $@
 	@grep '^check:' $@
+
+# clock tree
+CTS_SCRIPTS := flow/settings.tcl flow/lib/corners.tcl flow/lib/cts.tcl
+
+$(RESULTS)/cts/inputs.sha256: FORCE $(RESULTS)/place/$(DESIGN).odb $(SDC) $(TECH_FILES) $(CTS_SCRIPTS)
+	$(call hash_inputs,$(LAYPNR) --version,$(TECH_SETUP))
+
+$(RESULTS)/cts/$(DESIGN).odb: $(RESULTS)/cts/inputs.sha256
+	START_DB=$(RESULTS)/place/$(DESIGN).odb SDC=$(SDC) TECH_DIR=$(TECH_DIR) STAGE_DIR=$(@D) \
+	  $(LAYOUT) -log $(@D)/cts.log flow/lib/cts.tcl > /dev/null || { tail -20 $(@D)/cts.log; exit 1; }
+	@$(REPORT_TIME)
+
+# routing
+ROUTE_SCRIPTS := flow/settings.tcl flow/lib/corners.tcl flow/lib/route.tcl
+
+$(RESULTS)/route/inputs.sha256: FORCE $(RESULTS)/cts/$(DESIGN).odb $(SDC) $(TECH_FILES) $(ROUTE_SCRIPTS)
+	$(call hash_inputs,$(LAYPNR) --version,$(TECH_SETUP))
+
+$(RESULTS)/route/$(DESIGN).odb: $(RESULTS)/route/inputs.sha256
+	START_DB=$(RESULTS)/cts/$(DESIGN).odb SDC=$(SDC) TECH_DIR=$(TECH_DIR) STAGE_DIR=$(@D) \
+	  $(LAYOUT) -log $(@D)/route.log flow/lib/route.tcl > /dev/null || { tail -20 $(@D)/route.log; exit 1; }
+	@$(REPORT_TIME)
+
+# timing eco on the routed block
+ECO_SCRIPTS := flow/settings.tcl flow/lib/corners.tcl flow/lib/eco.tcl
+
+$(RESULTS)/eco/inputs.sha256: FORCE $(RESULTS)/route/$(DESIGN).odb $(SDC) $(TECH_FILES) $(ECO_SCRIPTS)
+	$(call hash_inputs,$(LAYPNR) --version,$(TECH_SETUP))
+
+$(RESULTS)/eco/$(DESIGN).odb: $(RESULTS)/eco/inputs.sha256
+	START_DB=$(RESULTS)/route/$(DESIGN).odb SDC=$(SDC) TECH_DIR=$(TECH_DIR) STAGE_DIR=$(@D) \
+	  $(LAYOUT) -log $(@D)/eco.log flow/lib/eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
+	@$(REPORT_TIME)
+
+# hand-off views, one session for the abstract and one for each corner
+VIEW_SCRIPTS := flow/settings.tcl flow/lib/views.tcl
+
+$(RESULTS)/views/inputs.sha256: FORCE $(RESULTS)/eco/$(DESIGN).odb $(SDC) $(TECH_FILES) $(VIEW_SCRIPTS)
+	$(call hash_inputs,$(LAYPNR) --version,$(TECH_SETUP))
+
+$(RESULTS)/views/$(DESIGN).lef: $(RESULTS)/views/inputs.sha256
+	START_DB=$(RESULTS)/eco/$(DESIGN).odb SDC=$(SDC) TECH_DIR=$(TECH_DIR) STAGE_DIR=$(@D) VIEW=abstract \
+	  $(LAYOUT) -log $(@D)/abstract.log flow/lib/views.tcl > /dev/null || { tail -20 $(@D)/abstract.log; exit 1; }
+	@$(REPORT_TIME)
+
+$(RESULTS)/views/$(DESIGN)_%.lib: $(RESULTS)/views/inputs.sha256 $(RESULTS)/views/$(DESIGN)_views.sdc
+	START_DB=$(RESULTS)/eco/$(DESIGN).odb SDC=$(RESULTS)/views/$(DESIGN)_views.sdc TECH_DIR=$(TECH_DIR) STAGE_DIR=$(@D) VIEW=$* \
+	  $(LAYOUT) -log $(@D)/$*.log flow/lib/views.tcl > /dev/null || { tail -20 $(@D)/$*.log; exit 1; }
+	@$(REPORT_TIME)
