@@ -108,3 +108,92 @@ $(RESULTS)/views/$(DESIGN)_views.sdc: $(SDC)
 # the whole flow, then sign-off
 signoff: final views
 	signoff run signoff/$(DESIGN).toml
+
+# own checks beside sign-off
+include tools/checks.mk
+
+.PHONY: checks test-checks check-clocks test-check-clocks check-layer-rc test-check-layer-rc \
+  check-stage-margins test-check-stage-margins
+
+checks: check-scan-shift check-xprop check-clocks check-layer-rc check-stage-margins
+test-checks: test-check-scan-shift test-check-xprop test-check-clocks test-check-layer-rc test-check-stage-margins
+
+CLOCK_LAYOUT ?= $(firstword $(wildcard $(RESULTS)/final/$(DESIGN).def $(RESULTS)/eco/$(DESIGN).def \
+  $(RESULTS)/route/$(DESIGN).def $(RESULTS)/cts/$(DESIGN).def))
+ROUTED_LAYOUT ?= $(firstword $(wildcard $(RESULTS)/final/$(DESIGN).def $(RESULTS)/eco/$(DESIGN).def \
+  $(RESULTS)/route/$(DESIGN).def))
+ROUTED_STAGE := $(notdir $(patsubst %/,%,$(dir $(ROUTED_LAYOUT))))
+SIGNOFF_DIR := $(RESULTS)/signoff/$(DESIGN)
+# sign-off's slow-corner parasitics once a whole run has written them, else the routed layout's own
+# extraction with the same rules
+ROUTED_SPEF ?= $(or $(wildcard $(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef),$(RESULTS)/checks/layer_rc/$(ROUTED_STAGE)_max.spef)
+# a layout with a tree but no routing is timed on placement estimates
+CLOCK_SPEF ?= $(if $(filter $(ROUTED_LAYOUT),$(CLOCK_LAYOUT)),$(ROUTED_SPEF))
+
+$(RESULTS)/checks/layer_rc/%_max.spef: $(RESULTS)/%/$(DESIGN).def checks/layer_rc.py
+	python3 checks/layer_rc.py $< $@ --extract max
+
+# clock trees
+check-clocks: checks/clock_report.tcl $(SDC) $(TECH_FILES) $(CLOCK_SPEF)
+	@test -n "$(CLOCK_LAYOUT)" || { echo "check-clocks: no layout with a clock tree in $(RESULTS)"; exit 1; }
+	@mkdir -p $(RESULTS)/checks/clock
+	DEF=$(CLOCK_LAYOUT) SPEF=$(CLOCK_SPEF) SDC=$(SDC) TECH_DIR=$(TECH_DIR) \
+	  openroad -no_splash -no_init -exit checks/clock_report.tcl > $(RESULTS)/checks/clock/report.log 2>&1; \
+	  status=$$?; sed -n '/^clock  *kind/,$$p' $(RESULTS)/checks/clock/report.log | grep -v '^\[' ; exit $$status
+
+test-check-clocks: $(TECH_FILES)
+	@mkdir -p $(RESULTS)/checks/clock_case
+	@if DEF=tests/cases/clock_offset.def SDC=tests/cases/clock_offset.sdc TECH_DIR=$(TECH_DIR) \
+	    openroad -no_splash -no_init -exit checks/clock_report.tcl > $(RESULTS)/checks/clock_case/report.log 2>&1; then \
+	  echo "clock_report passed trees that stand apart at the crossing"; exit 1; \
+	fi
+	@grep -q 'FAIL the trees stand' $(RESULTS)/checks/clock_case/report.log
+	@echo "clock_report fails on tests/cases/clock_offset.def as expected"
+
+# layer capacitance against extraction
+check-layer-rc: checks/layer_rc.py $(TECH_FILES) $(if $(ROUTED_LAYOUT),$(ROUTED_SPEF))
+	@test -n "$(ROUTED_LAYOUT)" || { echo "check-layer-rc: no routed layout in $(RESULTS)"; exit 1; }
+	python3 checks/layer_rc.py $(ROUTED_LAYOUT) $(ROUTED_SPEF) --layer-rc $(TECH_DIR)/layer_rc.tcl
+
+test-check-layer-rc:
+	@mkdir -p $(RESULTS)/checks/layer_rc
+	@if python3 checks/layer_rc.py tests/cases/layer_rc_low.def tests/cases/layer_rc_low.spef \
+	    --layer-rc tests/cases/layer_rc_table.tcl > $(RESULTS)/checks/layer_rc/case.log 2>&1; then \
+	  echo "layer_rc passed wires that the table overestimates by a fifth"; exit 1; \
+	fi
+	@grep -q 'FAIL met2: median error' $(RESULTS)/checks/layer_rc/case.log
+	@grep -q 'FAIL 50.0% of nets within 15%' $(RESULTS)/checks/layer_rc/case.log
+	@echo "layer_rc fails on tests/cases/layer_rc_low.def as expected"
+
+# stage slack against the routed block's
+check-stage-margins: checks/stage_margins.py
+	python3 checks/stage_margins.py --results $(RESULTS) --report $(SIGNOFF_DIR)/report.json \
+	  --timing $(RESULTS)/eco/eco.log
+
+test-check-stage-margins:
+	@mkdir -p $(RESULTS)/checks/stage_margins
+	@if python3 checks/stage_margins.py --results tests/cases/stage_margins \
+	    --report tests/cases/stage_margins/report.json > $(RESULTS)/checks/stage_margins/case.log 2>&1; then \
+	  echo "stage_margins passed an optimistic placement and a pessimistic global route"; exit 1; \
+	fi
+	@grep -q 'FAIL placement: .* above the final' $(RESULTS)/checks/stage_margins/case.log
+	@grep -q 'FAIL global route: .* beyond 0.4 ns' $(RESULTS)/checks/stage_margins/case.log
+	@echo "stage_margins fails on tests/cases/stage_margins as expected"
+
+# model
+.PHONY: model-test
+model-test:
+	OPENBLAS_NUM_THREADS=1 python3 -m pytest -p no:cacheprovider -q model/test_model.py
+	OPENBLAS_NUM_THREADS=1 python3 model/controller.py
+	OPENBLAS_NUM_THREADS=1 python3 model/throughput.py
+
+# continuous integration: function and bench, then the flow through global placement
+.PHONY: ci ci-signoff ci-early
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(RESULTS)/signoff/ci
+
+ci-early: $(RESULTS)/place/$(DESIGN).def
+	signoff run signoff/$(DESIGN).toml --early $< --out $(RESULTS)/signoff/early
+
+ci: model-test ci-signoff lanes1 ci-place equivalence ci-early test-checks
+	@echo "ci: every step passed"

@@ -1,0 +1,166 @@
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/settings.tcl
+set tech_dir $::env(TECH_DIR)
+
+# Balanced trees stand no further apart at the crossing than the two clock pins may, which is the
+# offset that the uncertainty between the clocks already holds.
+set offset_limit 0.1
+
+set failures {}
+proc failure {message} {
+  global failures
+  lappend failures $message
+}
+
+# layout and libraries
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $tech_dir/$tech_sram_lef
+read_liberty $slow_lib
+read_liberty $tech_dir/$tech_sram_lib
+read_def $::env(DEF)
+set block [ord::get_db_block]
+
+# propagated clocks in functional operation
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_case_analysis 0 [get_ports $test_ports]
+source $tech_dir/$tech_layer_rc
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set parasitics "extracted"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+# a built tree has clock buffers
+set stream [open $tech_dir/clock_cells.txt]
+set clock_masters [split [string trim [read $stream]] \n]
+close $stream
+set tree_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $clock_masters} {
+    incr tree_cells
+  }
+}
+if {$tree_cells == 0} {
+  failure "no clock buffer or inverter in the layout: the tree is not built"
+}
+
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc summary {pins} {
+  set values [lsort -real [lmap pin $pins {arrival $pin}]]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  set count [llength $values]
+  return [list $count [lindex $values 0] [expr {$total / $count}] [lindex $values end]]
+}
+
+# sinks by clock, flops apart from the SRAMs
+set sram_names {}
+set sram_cells [get_cells -quiet -filter "ref_name == $sram_master" *]
+if {$sram_cells ne ""} {
+  set sram_names [lmap pin [get_pins -of_objects $sram_cells -filter "direction == input && name =~ clk*"] {get_full_name $pin}]
+}
+puts [format "%-9s %-6s %6s %8s %8s %8s %8s" clock kind count min mean max skew]
+foreach clock {core_clk axi_clk} {
+  set flops {}
+  set srams {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_full_name $pin] in $sram_names} {
+      lappend srams $pin
+    } else {
+      lappend flops $pin
+    }
+  }
+  set sinks($clock) $flops
+  foreach kind {flops srams all} pins [list $flops $srams [concat $flops $srams]] {
+    if {$pins eq ""} continue
+    lassign [summary $pins] count low mean high
+    puts [format "%-9s %-6s %6d %8.3f %8.3f %8.3f %8.3f" $clock $kind $count $low $mean $high [expr {$high - $low}]]
+  }
+  if {$flops eq ""} {
+    failure "$clock reaches no register"
+  }
+}
+
+# registers on either side of a path between the clocks
+proc owner {pin} {
+  set name [get_full_name $pin]
+  return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+
+foreach clock {core_clk axi_clk} {
+  foreach pin $sinks($clock) {
+    set clock_of([owner $pin]) [list $clock $pin]
+  }
+}
+set sides {}
+foreach {from to} {core_clk axi_clk axi_clk core_clk} {
+  set ends {}
+  set capture {}
+  foreach end [get_fanout -from [all_registers -clock $from -output_pins] -endpoints_only -flat] {
+    set cell [owner $end]
+    if {[info exists clock_of($cell)] && [lindex $clock_of($cell) 0] eq $to} {
+      lappend ends $end
+      dict set capture $cell [lindex $clock_of($cell) 1]
+    }
+  }
+  set launch {}
+  if {$ends ne ""} {
+    foreach start [get_fanin -to $ends -startpoints_only -flat] {
+      set cell [owner $start]
+      if {[info exists clock_of($cell)] && [lindex $clock_of($cell) 0] eq $from} {
+        dict set launch $cell [lindex $clock_of($cell) 1]
+      }
+    }
+  }
+  dict set sides $from $to launch [dict values $launch]
+  dict set sides $from $to capture [dict values $capture]
+}
+
+# offset of the mean arrivals, core side less AXI side
+puts ""
+puts [format "%-20s %9s %9s %9s %9s %9s" crossing "core regs" "core mean" "axi regs" "axi mean" offset]
+set core_all {}
+set axi_all {}
+foreach {from to core_role axi_role} {core_clk axi_clk launch capture axi_clk core_clk capture launch} {
+  set core_pins [dict get $sides $from $to $core_role]
+  set axi_pins [dict get $sides $from $to $axi_role]
+  if {$core_pins eq "" || $axi_pins eq ""} {
+    failure "no register path from $from to $to"
+    continue
+  }
+  lassign [summary $core_pins] core_count - core_mean -
+  lassign [summary $axi_pins] axi_count - axi_mean -
+  puts [format "%-20s %9d %9.3f %9d %9.3f %9.3f" "$from to $to" $core_count $core_mean $axi_count $axi_mean \
+    [expr {$core_mean - $axi_mean}]]
+  lappend core_all {*}$core_pins
+  lappend axi_all {*}$axi_pins
+}
+if {$core_all ne "" && $axi_all ne ""} {
+  set core_all [lsort -unique $core_all]
+  set axi_all [lsort -unique $axi_all]
+  lassign [summary $core_all] core_count - core_mean -
+  lassign [summary $axi_all] axi_count - axi_mean -
+  set offset [expr {$core_mean - $axi_mean}]
+  puts [format "%-20s %9d %9.3f %9d %9.3f %9.3f" "both ways" $core_count $core_mean $axi_count $axi_mean $offset]
+  if {abs($offset) > $offset_limit} {
+    failure [format "the trees stand %.3f ns apart at the crossing, beyond %.3f ns" $offset $offset_limit]
+  }
+}
+puts ""
+puts "clock_report: $tree_cells clock buffers and inverters, slow corner, parasitics $parasitics"
+foreach message $failures {
+  puts "clock_report: FAIL $message"
+}
+if {$failures ne ""} {
+  exit 1
+}
+puts "clock_report: pass"

@@ -1,0 +1,247 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import statistics
+import subprocess
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+import numpy
+
+ROOT = Path(__file__).resolve().parent.parent
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A"
+SRAM_LEF = ROOT / "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+RULES = str(KIT / "libs.tech/openlane/rules.openrcx.sky130A") + ".{corner}.calibre"
+
+MIN_LENGTH_UM = 100.0
+MEDIAN_LIMIT = 0.05
+NET_LIMIT = 0.15
+NET_SHARE = 0.90
+
+EXTRACT = """
+read_lef {tech_lef}
+read_lef {cell_lef}
+read_lef {sram_lef}
+read_def {def_file}
+define_process_corner -ext_model_index 0 {corner}
+extract_parasitics -ext_model_file {rules}
+write_spef {spef}
+"""
+
+
+def fail(message):
+    print(f"layer_rc: FAIL {message}")
+    sys.exit(1)
+
+
+def read_layer_rc(path):
+    capacitance = {}
+    signal_layers = []
+    for line in path.read_text().splitlines():
+        found = re.match(r"set_layer_rc\s+(?:-corner\s+\S+\s+)?-layer\s+(\S+)\s+-capacitance\s+(\S+)", line)
+        if found:
+            capacitance[found.group(1)] = float(found.group(2))
+        found = re.match(r"set_wire_rc\s+(?:-corner\s+\S+\s+)?-signal\s+-layers\s+\{([^}]*)\}", line)
+        if found:
+            signal_layers = found.group(1).split()
+    if not capacitance:
+        fail(f"{path} sets no layer capacitance")
+    return capacitance, signal_layers
+
+
+def canonical(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    # routed length per layer of each signal net, in um
+    text = path.read_text()
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END\s+NETS", text, re.M | re.S)
+    if not units or not section:
+        fail(f"{path} has no units or no NETS section")
+    scale = float(units.group(1))
+    nets = {}
+    skipped = 0
+    for statement in section.group(1).split(";"):
+        words = statement.replace("(", " ( ").replace(")", " ) ").split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        name = canonical(words[1])
+        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+        if use != "SIGNAL":
+            continue
+        lengths = defaultdict(float)
+        layer = None
+        previous = None
+        index = 2
+        while index < len(words):
+            word = words[index]
+            if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+                layer = words[index + 1]
+                previous = None
+                index += 2
+                continue
+            if word == "(" and layer:
+                closing = words.index(")", index)
+                values = words[index + 1:closing]
+                if previous is None:
+                    point = (float(values[0]), float(values[1]))
+                else:
+                    point = (previous[0] if values[0] == "*" else float(values[0]),
+                             previous[1] if values[1] == "*" else float(values[1]))
+                    lengths[layer] += (abs(point[0] - previous[0]) + abs(point[1] - previous[1])) / scale
+                previous = point
+                index = closing + 1
+                continue
+            if word in ("RECT", "VIRTUAL"):
+                closing = words.index(")", index)
+                index = closing + 1
+                continue
+            if word in ("MASK", "STYLE", "TAPERRULE", "SHAPE"):
+                index += 2
+                continue
+            if word == "+" and index + 1 < len(words) and words[index + 1] not in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                layer = None
+                previous = None
+            elif layer and previous is not None and re.match(r"[A-Za-z]", word) and word not in ("TAPER", "+"):
+                # a via: the wire goes on in another layer, which the statement does not name
+                if index + 1 < len(words) and words[index + 1] == "(":
+                    skipped += 1
+                layer = None
+                previous = None
+            index += 1
+        if lengths:
+            nets[name] = dict(lengths)
+    return nets, skipped
+
+
+def read_spef(path):
+    text = path.read_text()
+    unit = re.search(r"^\*C_UNIT\s+(\S+)\s+(\S+)", text, re.M)
+    if not unit:
+        fail(f"{path} has no *C_UNIT")
+    scale = float(unit.group(1)) * {"PF": 1.0, "FF": 1e-3}[unit.group(2).upper()]
+    names = {}
+    mapping = re.search(r"^\*NAME_MAP(.*?)^\*(?:PORTS|D_NET)", text, re.M | re.S)
+    if mapping:
+        for index, name in re.findall(r"^(\*\d+)\s+(\S+)", mapping.group(1), re.M):
+            names[index] = canonical(name)
+    totals = {}
+    for net, value in re.findall(r"^\*D_NET\s+(\S+)\s+(\S+)", text, re.M):
+        totals[names.get(net, canonical(net))] = float(value) * scale
+    if not totals:
+        fail(f"{path} has no *D_NET")
+    return totals
+
+
+def extract(def_file, corner, spef):
+    work = spef.parent
+    work.mkdir(parents=True, exist_ok=True)
+    cell_dir = KIT / "libs.ref/sky130_fd_sc_hd"
+    script = work / "extract.tcl"
+    script.write_text(EXTRACT.format(
+        tech_lef=cell_dir / "techlef/sky130_fd_sc_hd__nom.tlef", cell_lef=cell_dir / "lef/sky130_fd_sc_hd.lef",
+        sram_lef=SRAM_LEF, def_file=def_file.resolve(),
+        corner=corner, rules=RULES.format(corner=corner), spef=spef))
+    log = work / "extract.log"
+    with log.open("w") as stream:
+        done = subprocess.run(["openroad", "-threads", "4", "-no_splash", "-no_init", "-exit", str(script)],
+                              stdout=stream, stderr=subprocess.STDOUT)
+    if done.returncode != 0 or not spef.is_file():
+        fail(f"extraction failed; see {log}")
+    return spef
+
+
+def main():
+    parser = argparse.ArgumentParser(description="compare the flow's layer capacitance with extraction on routed nets")
+    parser.add_argument("def_file", type=Path, help="routed DEF")
+    parser.add_argument("spef", type=Path, help="SPEF extracted from the DEF")
+    parser.add_argument("--layer-rc", type=Path, default=ROOT / "build/tech/layer_rc.tcl")
+    parser.add_argument("--extract", metavar="CORNER",
+                        help="only write the SPEF, extracted here with the kit's rules of CORNER (min, nom, max)")
+    args = parser.parse_args()
+
+    if not args.def_file.is_file():
+        fail(f"{args.def_file} does not exist")
+    if args.extract:
+        extract(args.def_file, args.extract, args.spef)
+        print(f"layer_rc: {args.def_file} extracted with the {args.extract} rules into {args.spef}")
+        return
+    for path in (args.layer_rc, args.spef):
+        if not path.is_file():
+            fail(f"{path} does not exist")
+
+    table, signal_layers = read_layer_rc(args.layer_rc)
+    nets, skipped = read_def(args.def_file)
+    extracted = read_spef(args.spef)
+
+    # signal nets over the length floor, with their estimate from routed length and the table
+    rows = []
+    unknown = set()
+    missing = 0
+    for name, lengths in nets.items():
+        total = sum(lengths.values())
+        if total < MIN_LENGTH_UM:
+            continue
+        if name not in extracted or extracted[name] <= 0:
+            missing += 1
+            continue
+        unknown |= set(lengths) - set(table)
+        estimate = sum(length * table.get(layer, 0.0) for layer, length in lengths.items())
+        dominant = max(lengths, key=lengths.get)
+        rows.append((name, lengths, estimate, extracted[name], dominant))
+    if unknown:
+        fail(f"the table has no capacitance for {', '.join(sorted(unknown))}")
+    if not rows:
+        fail(f"no routed signal net of {MIN_LENGTH_UM:.0f} um or more is in both files")
+    if missing > 0.01 * (len(rows) + missing):
+        fail(f"{missing} of {len(rows) + missing} long nets have no parasitics: the SPEF is of another layout")
+
+    # fitted capacitance per um of each layer, for the record
+    layers = sorted({layer for _, lengths, _, _, _ in rows for layer in lengths}, key=lambda layer: (layer != "li1", layer))
+    matrix = numpy.array([[lengths.get(layer, 0.0) for layer in layers] for _, lengths, _, _, _ in rows])
+    fitted, *_ = numpy.linalg.lstsq(matrix, numpy.array([row[3] for row in rows]), rcond=None)
+
+    print(f"{'layer':<6} {'table':>10} {'fitted':>10} {'nets':>6} {'median':>8} {'within':>7}")
+    print(f"{'':<6} {'fF/um':>10} {'fF/um':>10} {'':>6} {'error':>8} {'15%':>7}")
+    failures = []
+    errors_all = []
+    for index, layer in enumerate(layers):
+        errors = [estimate / actual - 1.0 for _, _, estimate, actual, dominant in rows if dominant == layer]
+        errors_all += errors
+        if errors:
+            median = statistics.median(errors)
+            within = sum(abs(error) <= NET_LIMIT for error in errors) / len(errors)
+            print(f"{layer:<6} {table[layer] * 1e3:>10.4f} {fitted[index] * 1e3:>10.4f} {len(errors):>6} "
+                  f"{median:>+8.1%} {within:>7.1%}")
+            if abs(median) > MEDIAN_LIMIT:
+                failures.append(f"{layer}: median error {median:+.1%}, beyond {MEDIAN_LIMIT:.0%}")
+        else:
+            print(f"{layer:<6} {table[layer] * 1e3:>10.4f} {fitted[index] * 1e3:>10.4f} {0:>6} {'':>8} {'':>7}")
+    median = statistics.median(errors_all)
+    within = sum(abs(error) <= NET_LIMIT for error in errors_all) / len(errors_all)
+    print(f"{'all':<6} {'':>10} {'':>10} {len(errors_all):>6} {median:>+8.1%} {within:>7.1%}")
+
+    # The placement estimate takes one figure for every signal wire. Shown for the record, with no bar.
+    if signal_layers and all(layer in table for layer in signal_layers):
+        average = sum(table[layer] for layer in signal_layers) / len(signal_layers)
+        errors = [sum(lengths.values()) * average / actual - 1.0 for _, lengths, _, actual, _ in rows]
+        print(f"{'wire':<6} {average * 1e3:>10.4f} {'':>10} {len(errors):>6} {statistics.median(errors):>+8.1%} "
+              f"{sum(abs(error) <= NET_LIMIT for error in errors) / len(errors):>7.1%}  "
+              f"(set_wire_rc -signal, {' and '.join(signal_layers)})")
+    print(f"layer_rc: {len(rows)} signal nets of {MIN_LENGTH_UM:.0f} um or more, grouped by the layer that carries "
+          f"most of each; {missing} not in the SPEF, {skipped} wire pieces after a via not counted")
+    if within < NET_SHARE:
+        failures.append(f"{within:.1%} of nets within {NET_LIMIT:.0%}, under {NET_SHARE:.0%}")
+    for message in failures:
+        print(f"layer_rc: FAIL {message}")
+    if failures:
+        sys.exit(1)
+    print("layer_rc: pass")
+
+
+if __name__ == "__main__":
+    main()
