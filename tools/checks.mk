@@ -41,3 +41,29 @@ test-check-xprop:
 	@grep -Eq '^src_ready +[0-9]+ +[1-9]' $(XPROP_DIR)/case.log
 	@grep -Eq '^s_axil_bresp +[0-9]+ +[1-9]' $(XPROP_DIR)/case.log
 	@echo "xprop fails on tests/cases/xprop_unreset.sv as expected"
+
+# function-only regression with one lane, which the sign-off bench cannot reach without a parameter override
+LANES1_DIR := $(RESULTS)/checks/lanes1
+LANES1_TESTS := regs workload frames heldword
+LANES1_SIM = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+  --top compounder_lanes1_tb --seed 1
+
+.PHONY: lanes1
+lanes1: $(RTL) tb/compounder_lanes1_tb.sv
+	@mkdir -p $(LANES1_DIR)
+	@python3 -c 'import json; d = json.load(open("design.json")); \
+	  print("\n".join(d["files"] + [f for f in d["bench"]["files"] if not f.endswith("compounder_tb.sv")]))' \
+	  > $(LANES1_DIR)/files.f
+	@for test in $(LANES1_TESTS); do \
+	  $(LANES1_SIM) -f $(LANES1_DIR)/files.f tb/compounder_lanes1_tb.sv +test=$$test +period_ns=12.5 \
+	    > $(LANES1_DIR)/$$test.log 2>&1; status=$$?; \
+	  last=$$(grep -E 'BENCH (PASS|FAIL)|FIGURE' $(LANES1_DIR)/$$test.log | tail -2 | tr '\n' ' '); \
+	  echo "lanes1 $$test: exit $$status $$last"; \
+	  if [ $$status -ne 0 ] || [ "$$(grep -E '^BENCH (PASS|FAIL)' $(LANES1_DIR)/$$test.log | tail -1)" != "BENCH PASS" ]; then \
+	    fail=1; fi; \
+	done; test -z "$$fail"
+
+# equivalence of the placed netlist, scan included, with the RTL
+.PHONY: equivalence
+equivalence: $(RESULTS)/place/$(DESIGN).def
+	python3 tools/eqcheck.py $< $(RESULTS)/eqcheck
