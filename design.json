@@ -23,12 +23,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "axi_clk", "period_ns": 25, "target_ns": 25}
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 25,
+      "target_ns": 25
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "compounder_tb",
@@ -39,15 +55,41 @@
       "tb/compounder_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=regs"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=regs",
+      "+test=workload",
+      "+test=backpressure",
+      "+test=steer2020",
+      "+test=frames",
+      "+test=midframe",
+      "+test=misprogram",
+      "+test=heldword",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=both_resets"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/compounder_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/compounder.sdc"]},
-  "goal": {"figure": "bench_updates_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "flow/compounder.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -123,7 +123,7 @@ module accumulator #(
   // a voxel is never read and written in one cycle, so the macro needs no bypass. the check fails only on a
   // definite 1, so unknown state before reset passes
   for (genvar b = 0; b < 2; b++) begin : g_check
-    assert property (@(posedge clk) (acc_rd_en[b] && acc_wr_en[b] && acc_rd_addr[b] == acc_wr_addr[b]) !== 1'b1);
+    assert property (@(posedge clk) disable iff (!rst_n) (acc_rd_en[b] && acc_wr_en[b] && acc_rd_addr[b] == acc_wr_addr[b]) !== 1'b1);
   end
 
 endmodule

@@ -112,7 +112,7 @@ module fetch_ctrl
   // a slot is never replaced while the pair being decided still needs it
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      assert property (@(posedge clk) (rd_en[bank] && g_bank[bank].hit[lane][rd_slot[bank]]) !== 1'b1);
+      assert property (@(posedge clk) disable iff (!rst_n) (rd_en[bank] && g_bank[bank].hit[lane][rd_slot[bank]]) !== 1'b1);
     end
   end
 

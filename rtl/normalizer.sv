@@ -99,7 +99,7 @@ module normalizer (
   assign busy = sum_valid | (|valid_pipe) | voxel_valid;
 
   // the quotient fits in 8 bits
-  assert property (@(posedge clk) (sum_valid && wsum != 12'd0 &&
+  assert property (@(posedge clk) disable iff (!rst_n) (sum_valid && wsum != 12'd0 &&
     !(wsum < 12'd2048 && 32'(sum) * 2 + 32'(wsum) < 32'(wsum) * 512)) !== 1'b1);
 
 endmodule

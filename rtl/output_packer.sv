@@ -118,7 +118,7 @@ module output_packer #(
   end
 
   // lanes deliver a pair together, and the window above keeps the fifo from overflowing
-  assert property (@(posedge clk) (voxel_valid != '0 && voxel_valid != '1) !== 1'b1);
-  assert property (@(posedge clk) (to_store && stored == COUNT_BITS'(STORE)) !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n) (voxel_valid != '0 && voxel_valid != '1) !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n) (to_store && stored == COUNT_BITS'(STORE)) !== 1'b1);
 
 endmodule
