@@ -69,7 +69,8 @@
       "+test=heldword",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",
