@@ -44,7 +44,7 @@ test-check-xprop:
 
 # function-only regression with one lane, which the sign-off bench cannot reach without a parameter override
 LANES1_DIR := $(RESULTS)/checks/lanes1
-LANES1_TESTS := regs workload frames heldword
+LANES1_TESTS := regs workload frames heldword random
 LANES1_SIM = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
   --top compounder_lanes1_tb --seed 1
 
