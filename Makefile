@@ -44,7 +44,8 @@ place: $(RESULTS)/place/$(DESIGN).odb picture
 # picture of the placed block
 picture: $(RESULTS)/place/$(DESIGN).png
 
-$(RESULTS)/place/$(DESIGN).png: $(RESULTS)/place/$(DESIGN).def flow/lib/picture.tcl
+$(RESULTS)/place/$(DESIGN).png: $(RESULTS)/place/$(DESIGN).def flow/lib/picture.tcl flow/settings/common.tcl \
+  flow/settings/floorplan.tcl
 	DEF=$< IMAGE=$@ TECH_DIR=$(TECH_DIR) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -no_init -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1 || { tail $(@D)/picture.log; exit 1; }
 
@@ -81,11 +82,11 @@ gds: $(RESULTS)/final/$(DESIGN).gds
 
 final: gds $(RESULTS)/final/$(DESIGN).png
 
-$(RESULTS)/final/inputs.sha256: FORCE $(RESULTS)/eco/$(DESIGN).def flow/lib/gds.py flow/settings.tcl
+$(RESULTS)/final/inputs.sha256: FORCE $(RESULTS)/eco/$(DESIGN).def flow/lib/gds.py flow/settings/common.tcl
 	$(call hash_inputs,$(KLAYOUT_VERSION),$(TECH_DIR)/*.lef)
 
 $(RESULTS)/final/$(DESIGN).gds: $(RESULTS)/final/inputs.sha256
-	$(MEASURE) $(PYTHON_EXE) flow/lib/gds.py merge --settings flow/settings.tcl --tech-dir $(TECH_DIR) \
+	$(MEASURE) $(PYTHON_EXE) flow/lib/gds.py merge --settings flow/settings/common.tcl --tech-dir $(TECH_DIR) \
 	  --def $(RESULTS)/eco/$(DESIGN).def --out $@ > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
 	@$(REPORT_TIME)
 

@@ -386,6 +386,12 @@ def check_scan(check, settings, tcl, design, directions):
             net = following
         return None
 
+    # the gate that holds a scan output at 0 outside test mode
+    def gated_by_enable(instance):
+        if not re.search(r"__and2_", components[instance]["master"]) or (instance, "X") not in pin_net:
+            return False
+        return clock_port(pin_net.get((instance, "B"))) == settings["scan_out_enable"]
+
     # loads reached through buffers and inverters, with the number of inversions on the way
     def next_flops(net):
         found = []
@@ -406,6 +412,8 @@ def check_scan(check, settings, tcl, design, directions):
                     output = pin_net.get((instance, outputs[master][0])) if outputs[master] else None
                     if output:
                         queue.append((output, inversions + inverts(instance)))
+                elif pin == "A" and gated_by_enable(instance):
+                    queue.append((pin_net[(instance, "X")], inversions))
         return found
 
     plain_patterns = tcl.splitlist(settings["scan_plain_flops"])

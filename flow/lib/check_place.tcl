@@ -1,5 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/settings.tcl
+foreach part {common} {
+  source $flow_dir/settings/$part.tcl
+}
 
 set failures 0
 proc failure {message} {
@@ -75,6 +77,16 @@ foreach net_name [list $supply_power $supply_ground] {
   if {[catch {check_power_grid -net $net_name -error_file $stage_dir/$net_name.grid.rpt} message]} {
     failure "grid: $net_name $message"
   }
+}
+
+# no cell named as a net, which netlist and parasitics readers take for one object
+set net_names [dict create]
+foreach net [$block getNets] {
+  dict set net_names [$net getName] 1
+}
+set clashes [lmap inst [$block getInsts] {expr {[dict exists $net_names [$inst getName]] ? [$inst getName] : [continue]}}]
+if {$clashes ne ""} {
+  failure "names: [llength $clashes] cells named as nets, [lrange $clashes 0 4]"
 }
 
 puts "check: [llength $macros] macros, $open_supplies open supply pins"

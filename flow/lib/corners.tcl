@@ -2,6 +2,7 @@ set tech_dir $::env(TECH_DIR)
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir
 set_thread_count $thread_count
+source $flow_dir/lib/hooks.tcl
 
 # cell names from a list of the technology set-up
 proc cell_list {name} {
@@ -45,4 +46,23 @@ proc report_stage {stage} {
     puts "$stage: hold wns [format %.3f [sta::worst_slack -min -corner $corner]]\
       tns [format %.3f [sta::total_negative_slack -min -corner $corner]] at $corner"
   }
+}
+
+# detailed route, then antenna repair and route again while the check finds any
+proc route_details {rounds} {
+  global stage_dir route_bottom_layer route_top_layer tech_antenna_cells antenna_ratio_margin
+  detailed_route -output_drc $stage_dir/drc.rpt \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+  set antenna_cells [cell_list $tech_antenna_cells]
+  set violations [check_antennas]
+  for {set round 0} {$round < $rounds && $violations > 0} {incr round} {
+    unset_dont_use $antenna_cells
+    repair_antennas [lindex $antenna_cells 0] -ratio_margin $antenna_ratio_margin
+    set_dont_use $antenna_cells
+    detailed_route -output_drc $stage_dir/drc.rpt \
+      -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+    set violations [check_antennas]
+  }
+  puts "antennas: $violations nets over the limit after $round repairs"
+  return $violations
 }

@@ -1,5 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/settings.tcl
+foreach part {common clock repair} {
+  source $flow_dir/settings/$part.tcl
+}
 source $flow_dir/lib/corners.tcl
 
 # a buffer at every port
@@ -10,8 +12,7 @@ detailed_placement
 set clock_cells [cell_list $tech_clock_cells]
 unset_dont_use $clock_cells
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew
+build_clock_trees $clock_cells $clock_root_buffer
 set_dont_use $clock_cells
 
 # port budgets follow the tree
@@ -26,10 +27,10 @@ proc delay_clock_root {port master} {
   set net [[$block findBTerm $port] getNet]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   set index 0
-  while {[$block findInst ${port}_delay_$index] ne "NULL"} {
+  while {[$block findInst ${port}_delay_buffer_$index] ne "NULL" || [$block findNet ${port}_delay_$index] ne "NULL"} {
     incr index
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_delay_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_delay_buffer_$index]
   set output [odb::dbNet_create $block ${port}_delay_$index]
   $output setSigType CLOCK
   foreach iterm $loads {

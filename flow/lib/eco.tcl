@@ -1,5 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/settings.tcl
+foreach part {common scan repair route eco} {
+  source $flow_dir/settings/$part.tcl
+}
 source $flow_dir/lib/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -14,9 +16,21 @@ proc extract_corners {} {
   }
 }
 
+# Sign-off judges slew on the nets that the test pins hold constant, which the timer here leaves out
+# under the case analysis of the constraints. Electrical checks and repair lift it while they run.
+proc with_test_ports_free {script} {
+  global test_ports
+  unset_case_analysis [get_ports $test_ports]
+  set result [uplevel 1 $script]
+  read_sdc $::env(SDC)
+  return $result
+}
+
 proc slew_violations {} {
   global stage_dir
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
+  with_test_ports_free {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
+  }
   set stream [open $stage_dir/electrical.rpt]
   set count [regexp -all -line {\(VIOLATED\)} [read $stream]]
   close $stream
@@ -38,53 +52,58 @@ report_stage eco_start
 set setup_slack [sta::worst_slack -max -corner slow]
 set hold_slack [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
 set slews [slew_violations]
-puts "eco: $slews slew, capacitance or fanout violations"
+set antennas [check_antennas]
+puts "eco: $slews slew, capacitance or fanout violations, $antennas antenna violations"
 
-if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0} {
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-
-  # repair on the extracted wires
+# Antenna repair adds diodes, repeaters and load gates to routed nets, whose slew is then repaired
+# on the new wires. Each round routes again, so the antennas are checked once more.
+if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $antennas > 0} {
   remove_fillers
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin
   set hold_cells [cell_list $tech_hold_cells]
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $hold_cells
-
-  # only new and resized cells move
-  set locked {}
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      incr changed
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  for {set round 0} {$round < $eco_rounds} {incr round} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  puts "eco: $changed cells new or resized"
-  global_route -end_incremental
 
-  # route the patch, again where antennas break
-  detailed_route -output_drc $stage_dir/drc.rpt \
-    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
-  set antenna_cells [cell_list $tech_antenna_cells]
-  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-    unset_dont_use $antenna_cells
-    repair_antennas [lindex $antenna_cells 0] -ratio_margin $antenna_ratio_margin
-    set_dont_use $antenna_cells
-    detailed_route -output_drc $stage_dir/drc.rpt \
-      -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+    # repair on the extracted wires
+    global_route -start_incremental
+    with_test_ports_free {
+      repair_design
+    }
+    if {$round == 0} {
+      repair_timing -setup -setup_margin $setup_margin
+      unset_dont_use $hold_cells
+      repair_timing -hold -hold_margin $hold_margin
+      set_dont_use $hold_cells
+    }
+
+    # only new and resized cells move
+    set locked {}
+    set changed 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr changed
+      } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    puts "eco: round $round, $changed cells new or resized"
+
+    set antennas [route_details $antenna_rounds]
+    extract_corners
+    set slews [slew_violations]
+    puts "eco: round $round, $slews slew, capacitance or fanout violations, $antennas antenna violations"
+    if {$slews == 0 && $antennas == 0} {
+      break
+    }
   }
   filler_placement $fill_cells
   global_connect
@@ -92,7 +111,20 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0} {
   puts "eco: [route_violations $stage_dir/drc.rpt] violations after detailed route"
 }
 
-check_antennas -report_file $stage_dir/antenna.rpt
+# no cell named as a net, which netlist and parasitics readers take for one object
+set net_names [dict create]
+foreach net [$block getNets] {
+  dict set net_names [$net getName] 1
+}
+set clashes [lmap inst [$block getInsts] {expr {[dict exists $net_names [$inst getName]] ? [$inst getName] : [continue]}}]
+if {$clashes ne ""} {
+  error "eco: [llength $clashes] cells named as nets, [lrange $clashes 0 4]"
+}
+
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+if {$antennas > 0} {
+  error "eco: $antennas nets break an antenna rule, see $stage_dir/antenna.rpt"
+}
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
 write_verilog -remove_cells $fill_cells $stage_dir/$design.v

@@ -1,5 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/settings.tcl
+foreach part {common floorplan scan} {
+  source $flow_dir/settings/$part.tcl
+}
 source $flow_dir/lib/setup.tcl
 
 proc microns {value} {

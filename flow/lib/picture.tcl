@@ -1,5 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/settings.tcl
+foreach part {common floorplan} {
+  source $flow_dir/settings/$part.tcl
+}
 
 read_lef $tech_lef
 read_lef $cell_lef

@@ -1,5 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/settings.tcl
+foreach part {common floorplan scan place} {
+  source $flow_dir/settings/$part.tcl
+}
 source $flow_dir/lib/setup.tcl
 source $flow_dir/lib/scan.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -120,7 +122,7 @@ report_tns -digits 3
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {fanout capacitance slew} > $stage_dir/setup_paths_func.rpt
 unset_case_analysis [get_ports $test_ports]
-check_routability -allow_congestion -report_file $stage_dir/congestion.rpt
+report_congestion $stage_dir/congestion.rpt
 
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def

@@ -1,5 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/settings.tcl
+foreach part {common repair route} {
+  source $flow_dir/settings/$part.tcl
+}
 source $flow_dir/lib/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -8,8 +10,7 @@ read_sdc $::env(SDC)
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# wires keep to the tracks, so any overflow stops the stage here
-if {[catch {global_route -keep_to_tracks -congestion_report_file $stage_dir/congestion.rpt -verbose} message]} {
+if {[catch {route_globally $stage_dir/congestion.rpt} message]} {
   puts "route: global route overflows, see $stage_dir/congestion.rpt"
   write_db $stage_dir/global.odb
   error "route: $message"
@@ -40,8 +41,7 @@ global_connect
 write_db $stage_dir/global.odb
 
 # detailed route
-detailed_route -output_drc $stage_dir/drc.rpt \
-  -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+route_details $antenna_rounds
 
 # fill
 filler_placement $fill_cells

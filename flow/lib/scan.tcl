@@ -129,7 +129,7 @@ proc order_flops {flops strip} {
 }
 
 proc connect_chain {index flops} {
-  global block
+  global block scan_out_gate scan_out_enable
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
@@ -152,10 +152,21 @@ proc connect_chain {index flops} {
     incr position
   }
 
-  # the port leaves its tie cell for the last flop
+  # The port reads the last flop through a gate on the test mode pin, so that it stays at 0 in
+  # functional operation as the port of the RTL does. A gate on the scan enable would time a path
+  # from that input to every scan output, which no mode of sign-off has.
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$index]
+  set gated [odb::dbNet_create $block scan_out_gated_$index]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm $scan_out_enable] getNet]
+  [$gate findITerm X] connect $gated
+  $gate setLocation {*}[[lindex $flops end] getLocation]
+  $gate setPlacementStatus PLACED
+
+  # the port leaves its tie cell for the gate
   set tied [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
+  $scan_out connect $gated
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set drivers {}
     set loads 0
@@ -203,7 +214,7 @@ proc buffer_scan_enable {chains} {
     for {set first 0} {$first < [llength $loads]} {incr first $scan_enable_fanout} {
       set group [lrange $loads $first [expr {$first + $scan_enable_fanout - 1}]]
       set name scan_enable_${level}_[llength $drivers]
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
       set net [odb::dbNet_create $block $name]
       [$buffer findITerm X] connect $net
       set x 0

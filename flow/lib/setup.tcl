@@ -2,6 +2,7 @@ set tech_dir $::env(TECH_DIR)
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir
 set_thread_count $thread_count
+source $flow_dir/lib/hooks.tcl
 
 # libraries
 read_liberty $slow_lib
@@ -12,7 +13,7 @@ if {[info exists ::env(START_DB)]} {
   read_db $::env(START_DB)
 } else {
   read_lef $tech_lef
-  read_lef $cell_lef
+  read_lef $tech_dir/$tech_cell_lef
   read_lef $tech_dir/$tech_sram_lef
   read_verilog $::env(NETLIST)
   link_design $design

@@ -1,5 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/settings.tcl
+foreach part {common route views} {
+  source $flow_dir/settings/$part.tcl
+}
 set tech_dir $::env(TECH_DIR)
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir

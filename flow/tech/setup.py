@@ -13,6 +13,8 @@ SLOW_LIB = CELLS / "lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 SRAM_LIB = MACROS / f"lib/{SRAM}_TT_1p8V_25C.lib"
 SRAM_LEF = MACROS / f"lef/{SRAM}.lef"
+CELL_LEF = CELLS / "lef/sky130_fd_sc_hd.lef"
+DIODE = "sky130_fd_sc_hd__diode_2"
 
 CLOCK_LAYERS = ["met3", "met4"]
 
@@ -103,6 +105,29 @@ def write_sram_lef(out):
     path = out / SRAM_LEF.name
     path.write_text("".join(result))
     return path, added
+
+
+def write_cell_lef(out):
+    # The kit's view gives the diode's pin a gate area as large as its diffusion. Antenna checks then
+    # count every diode as a gate and read a net's ratio several times too low. The copy keeps the
+    # diffusion alone, as the diode has no gate.
+    lines = CELL_LEF.read_text().splitlines(keepends=True)
+    result = []
+    macro = None
+    dropped = 0
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["MACRO"]:
+            macro = words[1]
+        if macro == DIODE and words[:1] == ["ANTENNAGATEAREA"]:
+            dropped += 1
+            continue
+        result.append(line)
+    if dropped != 1:
+        sys.exit(f"setup: expected one gate area on {DIODE} in {CELL_LEF}, found {dropped}")
+    path = out / CELL_LEF.name
+    path.write_text("".join(result))
+    return path
 
 
 def parse_rules(path):
@@ -219,12 +244,13 @@ def main():
     out = Path(sys.argv[1])
     out.mkdir(parents=True, exist_ok=True)
 
-    for path in (SLOW_LIB, SRAM_LIB, SRAM_LEF):
+    for path in (SLOW_LIB, SRAM_LIB, SRAM_LEF, CELL_LEF):
         if not path.is_file():
             sys.exit(f"setup: {path} is missing")
 
     barred = write_cell_lists(out)
     write_sram_lib(out)
+    write_cell_lef(out)
     _, pins = write_sram_lef(out)
     write_rc(out)
     print(f"setup: {len(barred)} cells barred from signal logic, {pins} macro input pins with gate area, in {out}")

@@ -1,0 +1,4 @@
+# clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_balance_limit 40

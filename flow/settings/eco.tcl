@@ -1,0 +1,2 @@
+# eco rounds of repair and routing
+set eco_rounds 3
