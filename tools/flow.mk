@@ -1,7 +1,8 @@
 LAYPNR := laypnr
 GATESYN := gatesyn
-THREADS := $(shell sed -n 's/^set thread_count \([0-9][0-9]*\)$$/\1/p' flow/settings.tcl)
-LAYOUT = $(MEASURE) $(LAYPNR) -threads $(THREADS) -no_splash -no_init -exit
+THREADS := $(shell sed -n 's/^set thread_count \([0-9][0-9]*\)$$/\1/p' flow/settings/common.tcl)
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT = $(MEASURE) env LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYPNR) -threads $(THREADS) -no_splash -no_init -exit
 
 # synthesis
 $(RESULTS)/synth/inputs.sha256: FORCE tools/synth.tcl $(SDC) $(TECH_FILES) $(RTL)
@@ -12,7 +13,8 @@ $(RESULTS)/synth/$(DESIGN).v: $(RESULTS)/synth/inputs.sha256
 	@$(REPORT_TIME)
 
 # floorplan, power grid and scan flops
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/lib/setup.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl
+FLOORPLAN_SCRIPTS := flow/settings/common.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl \
+  flow/lib/setup.tcl flow/lib/hooks.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl
 
 $(RESULTS)/floorplan/inputs.sha256: FORCE $(NETLIST) $(SDC) $(TECH_FILES) $(FLOORPLAN_SCRIPTS)
 	$(call hash_inputs,$(LAYPNR) --version,$(TECH_SETUP))
@@ -23,7 +25,8 @@ $(RESULTS)/floorplan/$(DESIGN).odb: $(RESULTS)/floorplan/inputs.sha256
 	@$(REPORT_TIME)
 
 # placement
-PLACE_SCRIPTS := flow/settings.tcl flow/lib/setup.tcl flow/lib/place.tcl flow/lib/scan.tcl
+PLACE_SCRIPTS := flow/settings/common.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl flow/settings/place.tcl \
+  flow/lib/setup.tcl flow/lib/hooks.tcl $(LAYOUT_HOOKS) flow/lib/place.tcl flow/lib/scan.tcl
 
 $(RESULTS)/place/inputs.sha256: FORCE $(RESULTS)/floorplan/$(DESIGN).odb $(SDC) $(TECH_FILES) $(PLACE_SCRIPTS)
 	$(call hash_inputs,$(LAYPNR) --version,$(TECH_SETUP))
@@ -36,7 +39,8 @@ $(RESULTS)/place/$(DESIGN).odb: $(RESULTS)/place/inputs.sha256
 $(RESULTS)/place/$(DESIGN).def: $(RESULTS)/place/$(DESIGN).odb
 
 # checks on the placed block
-$(RESULTS)/place/checks.log: $(RESULTS)/place/$(DESIGN).odb flow/lib/check_place.tcl $(SDC)
+$(RESULTS)/place/checks.log: $(RESULTS)/place/$(DESIGN).odb flow/lib/check_place.tcl flow/lib/setup.tcl \
+  flow/settings/common.tcl $(SDC)
 	START_DB=$< SDC=$(SDC) TECH_DIR=$(TECH_DIR) STAGE_DIR=$(@D) \
 	  $(LAYOUT) -log $@.new flow/lib/check_place.tcl > /dev/null \
 	  || { grep -E 'ERROR|FAIL|check:' $@.new | tail -20; exit 1; }
@@ -44,7 +48,8 @@ $(RESULTS)/place/checks.log: $(RESULTS)/place/$(DESIGN).odb flow/lib/check_place
 	@grep '^check:' $@
 
 # clock tree
-CTS_SCRIPTS := flow/settings.tcl flow/lib/corners.tcl flow/lib/cts.tcl
+CTS_SCRIPTS := flow/settings/common.tcl flow/settings/clock.tcl flow/settings/repair.tcl \
+  flow/lib/corners.tcl flow/lib/hooks.tcl $(LAYOUT_HOOKS) flow/lib/cts.tcl
 
 $(RESULTS)/cts/inputs.sha256: FORCE $(RESULTS)/place/$(DESIGN).odb $(SDC) $(TECH_FILES) $(CTS_SCRIPTS)
 	$(call hash_inputs,$(LAYPNR) --version,$(TECH_SETUP))
@@ -55,7 +60,8 @@ $(RESULTS)/cts/$(DESIGN).odb: $(RESULTS)/cts/inputs.sha256
 	@$(REPORT_TIME)
 
 # routing
-ROUTE_SCRIPTS := flow/settings.tcl flow/lib/corners.tcl flow/lib/route.tcl
+ROUTE_SCRIPTS := flow/settings/common.tcl flow/settings/repair.tcl flow/settings/route.tcl \
+  flow/lib/corners.tcl flow/lib/hooks.tcl $(LAYOUT_HOOKS) flow/lib/route.tcl
 
 $(RESULTS)/route/inputs.sha256: FORCE $(RESULTS)/cts/$(DESIGN).odb $(SDC) $(TECH_FILES) $(ROUTE_SCRIPTS)
 	$(call hash_inputs,$(LAYPNR) --version,$(TECH_SETUP))
@@ -66,7 +72,8 @@ $(RESULTS)/route/$(DESIGN).odb: $(RESULTS)/route/inputs.sha256
 	@$(REPORT_TIME)
 
 # timing eco on the routed block
-ECO_SCRIPTS := flow/settings.tcl flow/lib/corners.tcl flow/lib/eco.tcl
+ECO_SCRIPTS := flow/settings/common.tcl flow/settings/scan.tcl flow/settings/repair.tcl flow/settings/route.tcl flow/settings/eco.tcl \
+  flow/lib/corners.tcl flow/lib/hooks.tcl flow/lib/eco.tcl
 
 $(RESULTS)/eco/inputs.sha256: FORCE $(RESULTS)/route/$(DESIGN).odb $(SDC) $(TECH_FILES) $(ECO_SCRIPTS)
 	$(call hash_inputs,$(LAYPNR) --version,$(TECH_SETUP))
@@ -77,7 +84,7 @@ $(RESULTS)/eco/$(DESIGN).odb: $(RESULTS)/eco/inputs.sha256
 	@$(REPORT_TIME)
 
 # hand-off views, one session for the abstract and one for each corner
-VIEW_SCRIPTS := flow/settings.tcl flow/lib/views.tcl
+VIEW_SCRIPTS := flow/settings/common.tcl flow/settings/route.tcl flow/settings/views.tcl flow/lib/views.tcl
 
 $(RESULTS)/views/inputs.sha256: FORCE $(RESULTS)/eco/$(DESIGN).odb $(SDC) $(TECH_FILES) $(VIEW_SCRIPTS)
 	$(call hash_inputs,$(LAYPNR) --version,$(TECH_SETUP))
