@@ -2,6 +2,7 @@
   "top": "compounder",
   "files": [
     "rtl/compounder_pkg.sv",
+    "rtl/reset_bypass.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_512x32.sv",

@@ -19,6 +19,7 @@ SCAN_FLOP = re.compile(r"__s\w*df\w*_\d+$")
 PLAIN_FLOP = re.compile(r"__e?df\w*_\d+$")
 BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER = re.compile(r"__(inv|bufinv|clkinv|clkinvlp)_\d+$")
+OUTPUT_GATE = re.compile(r"__and2_\d+$")
 PHYSICAL = ["sky130_fd_sc_hd__tap*", "sky130_fd_sc_hd__fill_*", "sky130_fd_sc_hd__decap_*", "sky130_ef_sc_hd__decap_*"]
 
 WRITE_NETLIST = """
@@ -139,6 +140,12 @@ def trace_chains(cells, aliases, ports):
                 master, pins = cells[name]
                 if pin == "SCD" and SCAN_FLOP.search(master):
                     found.append(("flop", name, inverted, path))
+                elif pin in ("A", "B") and OUTPUT_GATE.search(master):
+                    # the gate that holds a scan output at 0 outside test mode; the simulation,
+                    # with test_mode at 1, shows whether its other input lets the chain through
+                    output = pins.get("X")
+                    if output:
+                        stack.append((resolve(output, aliases), inverted, path + [name]))
                 elif pin == "A" and (BUFFER.search(master) or INVERTER.search(master)):
                     output = pins.get("X") or pins.get("Y")
                     if output:

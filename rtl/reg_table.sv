@@ -63,7 +63,12 @@ module reg_table #(
   end
 
   // scan test takes the port itself, not the synchronizer's bypass, so test_mode reaches the reset by one way
-  assign core_reset_n = test_mode ? reset_port_n : reset_delay[3];
+  reset_bypass u_reset_bypass (
+    .test_mode    (test_mode),
+    .functional_n (reset_delay[3]),
+    .test_n       (reset_port_n),
+    .reset_n      (core_reset_n)
+  );
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin

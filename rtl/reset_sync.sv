@@ -14,6 +14,11 @@ module reset_sync (
     sync_n <= meta_n;
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : sync_n;
+  reset_bypass u_bypass (
+    .test_mode    (test_mode),
+    .functional_n (sync_n),
+    .test_n       (rst_in_n),
+    .reset_n      (rst_out_n)
+  );
 
 endmodule

@@ -41,3 +41,8 @@ scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "in scan test each domain takes its reset straight from its pin, which the tester holds inactive while the chains shift"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers sit at word addresses, so the two byte-offset address bits are never read, and no register has a writable bit 30 or 31"

@@ -26,7 +26,9 @@ RULE_LAYERS = {1: "li1", 2: "met1", 3: "met2", 4: "met3", 5: "met4", 6: "met5"}
 VIA_LAYERS = ["mcon", "via", "via2", "via3", "via4"]
 
 # cell classes
-BARRED = [r"lpflow_", r"probe"]
+# and2_0 breaks npc.2 against the cell above or below it in the next row, which DRC found twice
+# on the first routed blocks
+BARRED = [r"lpflow_", r"probe", r"and2_0$"]
 ANTENNA = [r"diode_"]
 HOLD = [r"dlygate", r"dlymetal", r"clkdlybuf"]
 CLOCK = [r"clkbuf_", r"clkinv_", r"clkinvlp_"]
