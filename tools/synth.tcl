@@ -91,6 +91,13 @@ if {[llength $gates]} {
   puts "synth: [llength $gates] clock gates kept"
 }
 
+# reset bypass muxes stay single cells
+set bypasses [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__mux2_1" *u_cell]
+if {[llength $bypasses] != 3} {
+  error "synth: expected 3 reset bypass muxes, found [llength $bypasses]"
+}
+set_dont_touch $bypasses
+
 read_sdc -read_dir /opt/signoff flow/compounder.sdc
 
 # Aim at 90% of the period, so that the slow-corner paths keep a tenth of the clock for what placement,
