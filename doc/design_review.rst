@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by people who had no part in it and who had only the requirements and
 the plan to read. They worked concrete cases through it step by step, recomputed its budgets and reported only
-faults that they could show with a failing case. R1 to R11 are those faults. A second review of the design with
-these fixes in place found C1 to C6. Every fix below is part of the design as specified, and a later change to
+faults that they could show with a failing case. R1 to R11 are those faults. A second review of the plan, also by
+reading alone, found C1 to C6. Every fix below is part of the design as specified, and a later change to
 the architecture gets the same review.
 
 The budgets that the reviews recomputed and found sound (outline, band height, pin counts, port budgets, the SRAM
