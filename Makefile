@@ -191,10 +191,12 @@ model-test:
 # continuous integration: function and bench, then the flow through global placement
 .PHONY: ci ci-signoff ci-early
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(RESULTS)/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(RESULTS)/signoff/ci
 
 ci-early: $(RESULTS)/place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(RESULTS)/signoff/early
 
-ci: model-test ci-signoff lanes1 ci-place equivalence ci-early test-checks
-	@echo "ci: every step passed"
+CI_STEPS := model-test ci-signoff lanes1 ci-place equivalence ci-early test-checks
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
