@@ -9,11 +9,15 @@ ROOT = Path(__file__).resolve().parent.parent
 LIMIT_NS = 0.4
 FIGURE = "setup_slack_ns"
 
-# stage, log under the results folder, the line that gives its worst setup slack, and which one counts
+# Stage, log under the results folder, and the lines that give its worst setup slack, the last of each counting.
+# The first line is the functional view, after the stage's margin, with the test pins held as sign-off holds
+# them. A log from before that report has only the second, which carries no margin.
+MARGIN = r"^{stage}: func setup wns \S+ at slow, (\S+) after a margin"
 STAGES = [
-    ("placement", "place/place.log", r"^worst slack max (\S+)", 0),
-    ("clock tree", "cts/cts.log", r"^cts: setup wns (\S+)", -1),
-    ("global route", "route/route.log", r"^global_route_repaired: setup wns (\S+)", -1),
+    ("placement", "place/place.log", [MARGIN.format(stage="place"), r"^worst slack max (\S+)"]),
+    ("clock tree", "cts/cts.log", [MARGIN.format(stage="cts"), r"^cts: setup wns (\S+)"]),
+    ("global route", "route/route.log",
+     [MARGIN.format(stage="global_route_repaired"), r"^global_route_repaired: setup wns (\S+)"]),
 ]
 
 def fail(message):
@@ -21,14 +25,16 @@ def fail(message):
     sys.exit(1)
 
 
-def stage_slack(results, log, pattern, which):
+def stage_slack(results, log, patterns):
     path = results / log
     if not path.is_file():
         fail(f"{path} does not exist")
-    found = re.findall(pattern, path.read_text(errors="replace"), re.M)
-    if not found:
-        fail(f"{path} has no line matching '{pattern}'")
-    return float(found[which])
+    text = path.read_text(errors="replace")
+    for index, pattern in enumerate(patterns):
+        found = re.findall(pattern, text, re.M)
+        if found:
+            return float(found[-1]), index == 0
+    fail(f"{path} has no line matching '{patterns[-1]}'")
 
 
 def signoff_slack(report):
@@ -38,14 +44,23 @@ def signoff_slack(report):
         figures.update(check.get("figures", {}))
     if FIGURE not in figures:
         return None
-    return float(figures[FIGURE]), f"sign-off's {FIGURE} in {report}"
+    # sign-off records each figure with its value, older reports give the number alone
+    value = figures[FIGURE]
+    if isinstance(value, dict):
+        value = value["value"]
+    return float(value), f"sign-off's {FIGURE} in {report}"
 
 
 def report_slack(path):
-    found = re.findall(r"^(?:\S+: setup wns|worst slack max) (\S+)", path.read_text(errors="replace"), re.M)
+    text = path.read_text(errors="replace")
+    found = re.findall(r"^\S+: func setup wns (\S+)", text, re.M)
+    view = "functional view"
+    if not found:
+        found = re.findall(r"^(?:\S+: setup wns|worst slack max) (\S+)", text, re.M)
+        view = "older log without the functional view"
     if not found:
         fail(f"{path} gives no worst setup slack")
-    return float(found[-1]), f"the last figure of {path}"
+    return float(found[-1]), f"the last figure of {path}, {view}"
 
 
 def main():
@@ -67,8 +82,8 @@ def main():
 
     print(f"{'stage':<13} {'slack ns':>9} {'final ns':>9} {'margin ns':>10}  verdict")
     failures = []
-    for name, log, pattern, which in STAGES:
-        slack = stage_slack(args.results, log, pattern, which)
+    for name, log, patterns in STAGES:
+        slack, functional = stage_slack(args.results, log, patterns)
         margin = final - slack
         if margin < 0:
             verdict = "optimistic"
@@ -79,6 +94,8 @@ def main():
                             f"beyond {LIMIT_NS} ns")
         else:
             verdict = "ok"
+        if not functional:
+            verdict += ", older log without the functional view"
         print(f"{name:<13} {slack:>9.3f} {final:>9.3f} {margin:>10.3f}  {verdict}")
     print(f"stage_margins: final figure from {source}")
     for message in failures:

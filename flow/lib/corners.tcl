@@ -38,7 +38,8 @@ set_dont_use [cell_list $tech_dont_use]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
 
-proc report_stage {stage} {
+proc report_stage {stage {margin 0.0}} {
+  global test_ports
   report_design_area
   puts "$stage: setup wns [format %.3f [sta::worst_slack -max -corner slow]]\
     tns [format %.3f [sta::total_negative_slack -max -corner slow]] at slow"
@@ -46,6 +47,14 @@ proc report_stage {stage} {
     puts "$stage: hold wns [format %.3f [sta::worst_slack -min -corner $corner]]\
       tns [format %.3f [sta::total_negative_slack -min -corner $corner]] at $corner"
   }
+
+  # functional view, with the test pins held as sign-off holds them
+  set_case_analysis 0 [get_ports $test_ports]
+  set slack [sta::worst_slack -max -corner slow]
+  puts [format "%s: func setup wns %.3f at slow, %.3f after a margin of %.3f" $stage $slack [expr {$slack - $margin}] $margin]
+  # reading the constraints again restores their own hold on test_mode
+  unset_case_analysis [get_ports $test_ports]
+  read_sdc $::env(SDC)
 }
 
 # detailed route, then antenna repair and route again while the check finds any

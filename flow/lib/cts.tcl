@@ -1,5 +1,5 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach part {common clock repair} {
+foreach part {common scan clock repair} {
   source $flow_dir/settings/$part.tcl
 }
 source $flow_dir/lib/corners.tcl
@@ -67,7 +67,7 @@ report_clock_skew -digits 3
 
 # timing repair
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $clock_setup_margin
 set hold_cells [cell_list $tech_hold_cells]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -78,7 +78,7 @@ global_connect
 
 # report
 estimate_parasitics -placement
-report_stage cts
+report_stage cts $clock_setup_margin
 report_clock_skew -digits 3
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end

@@ -118,6 +118,9 @@ report_checks -path_delay max -fields {fanout capacitance slew} > $stage_dir/set
 # functional view, with the test pins held as sign-off holds them
 set_case_analysis 0 [get_ports $test_ports]
 report_worst_slack -max -digits 3
+set slack [sta::worst_slack -max]
+puts [format "place: func setup wns %.3f at slow, %.3f after a margin of %.3f" \
+  $slack [expr {$slack - $place_setup_margin}] $place_setup_margin]
 report_tns -digits 3
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {fanout capacitance slew} > $stage_dir/setup_paths_func.rpt

@@ -1,5 +1,5 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach part {common repair route} {
+foreach part {common scan repair route} {
   source $flow_dir/settings/$part.tcl
 }
 source $flow_dir/lib/corners.tcl
@@ -21,7 +21,7 @@ report_stage global_route
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 set hold_cells [cell_list $tech_hold_cells]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -29,7 +29,7 @@ set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
-report_stage global_route_repaired
+report_stage global_route_repaired $route_setup_margin
 
 # antennas
 set antenna_cells [cell_list $tech_antenna_cells]

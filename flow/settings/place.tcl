@@ -9,3 +9,5 @@ set region_density 0.5
 # table overflowed global routing, and 0.45 spreads them without a loss of slack.
 set place_density 0.45
 set placed_utilization_max 54
+# setup margin, taken off the placement's slack in its report
+set place_setup_margin 0.0

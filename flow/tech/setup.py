@@ -25,6 +25,13 @@ ESTIMATE_LAYERS = ["met2", "met3"]
 RULE_LAYERS = {1: "li1", 2: "met1", 3: "met2", 4: "met3", 5: "met4", 6: "met5"}
 VIA_LAYERS = ["mcon", "via", "via2", "via3", "via4"]
 
+# The pitch model puts a neighbour on either side of every wire. Routed nets of this block have fewer,
+# and the model read them 10 to 16% high on met1 to met3 against extraction with the max rules. Each
+# factor was then fitted on the routed block so that the median error of the nets carried mostly by its
+# layer is zero. Those nets on met4 also carry lower-layer wire, which the smaller factors read low, so
+# met4 ends above 1. Resistance is the rules' own and is not scaled.
+CAPACITANCE_FIT = {"met1": 0.846, "met2": 0.919, "met3": 0.882, "met4": 1.081}
+
 # cell classes
 # and2_0 breaks npc.2 against the cell above or below it in the next row, which DRC found twice
 # on the first routed blocks
@@ -190,7 +197,7 @@ def layer_rc(rules, pitches):
         spacing = pitches[layer] - widths[str(index)]
         coupling = interpolate(rows, spacing, 1)
         fringe = interpolate(rows, spacing, 2)
-        values[layer] = (fringe + 2 * coupling, resistance_rows[0][3])
+        values[layer] = ((fringe + 2 * coupling) * CAPACITANCE_FIT.get(layer, 1.0), resistance_rows[0][3])
     return values
 
 
