@@ -48,7 +48,7 @@ $(RESULTS)/place/checks.log: $(RESULTS)/place/$(DESIGN).odb flow/lib/check_place
 	@grep '^check:' $@
 
 # clock tree
-CTS_SCRIPTS := flow/settings/common.tcl flow/settings/clock.tcl flow/settings/repair.tcl \
+CTS_SCRIPTS := flow/settings/common.tcl flow/settings/scan.tcl flow/settings/clock.tcl flow/settings/repair.tcl \
   flow/lib/corners.tcl flow/lib/hooks.tcl $(LAYOUT_HOOKS) flow/lib/cts.tcl
 
 $(RESULTS)/cts/inputs.sha256: FORCE $(RESULTS)/place/$(DESIGN).odb $(SDC) $(TECH_FILES) $(CTS_SCRIPTS)
@@ -60,7 +60,7 @@ $(RESULTS)/cts/$(DESIGN).odb: $(RESULTS)/cts/inputs.sha256
 	@$(REPORT_TIME)
 
 # routing
-ROUTE_SCRIPTS := flow/settings/common.tcl flow/settings/repair.tcl flow/settings/route.tcl \
+ROUTE_SCRIPTS := flow/settings/common.tcl flow/settings/scan.tcl flow/settings/repair.tcl flow/settings/route.tcl \
   flow/lib/corners.tcl flow/lib/hooks.tcl $(LAYOUT_HOOKS) flow/lib/route.tcl
 
 $(RESULTS)/route/inputs.sha256: FORCE $(RESULTS)/cts/$(DESIGN).odb $(SDC) $(TECH_FILES) $(ROUTE_SCRIPTS)
