@@ -10,7 +10,8 @@ the architecture gets the same review.
 The budgets that the reviews recomputed and found sound (outline, band height, pin counts, port budgets, the SRAM
 read after the falling edge and the static IR drop) are derived in *Specification*.
 
-Testbench runs are runs of the top-level testbench with ``+test=NAME``. Runs marked planned do not exist yet.
+Testbench runs are runs of the top-level testbench with ``+test=NAME``. Sign-off runs and flow runs are named as in the
+run records.
 
 .. list-table::
    :header-rows: 1
@@ -28,13 +29,15 @@ Testbench runs are runs of the top-level testbench with ``+test=NAME``. Runs mar
      - serious
      - Every ``s_axil_`` signal is registered on ``axi_clk`` at the north pins, and only register-to-register
        paths cross between the clocks.
-     - ``+test=regs``. Sign-off run: ``func`` setup and port budgets at the slow corner (planned).
+     - ``+test=regs``. Sign-off run signoff-1: ``func`` setup and the port budgets at the slow corner (slack,
+       sdc and clocks checks).
    * - R2
      - During shift a 0 passing through a reset synchronizer reset the whole domain, chains included, so the
        unload read zeros.
      - serious
      - In ``test_mode`` each domain takes its reset from its port.
-     - Scan shift simulation through every chain (planned). Crossings check in both modes (planned).
+     - Scan shift simulation through every chain (``make check-scan-shift``, alternating and walking patterns).
+       Crossings check of sign-off run signoff-1.
    * - R3
      - ``axi_rst_n`` falling just before the core edge that took an AXI write let the table see the strobe with a
        half-cleared address. ``rst_n`` falling as an AR was accepted left ``arready`` high with no read pending,
@@ -43,7 +46,7 @@ Testbench runs are runs of the top-level testbench with ``+test=NAME``. Runs mar
      - The AXI address and data registers have no reset. Both edges of each reset are synchronized, and the core
        reset waits for the slave to stop accepting.
      - ``+test=core_reset``, ``+test=axi_reset``, ``+test=both_resets``, each reset in every cycle of an AXI write
-       and read. Crossings check (planned).
+       and read. Crossings check of sign-off run signoff-1.
    * - R4
      - In back-to-back frames the last tile was drained by the read-only pass and again by the next frame's
        first pass, 65,664 beats for a 512-tile frame of 65,536. After reset the first tile sent uninitialized SRAM
@@ -78,7 +81,8 @@ Testbench runs are runs of the top-level testbench with ``+test=NAME``. Runs mar
      - With ``LANES`` = 1 nothing wrote A1, the packer never completed a beat and ``vox_valid`` stayed low.
      - moderate
      - One lane takes both voxels of a pair on consecutive cycles and addresses A0 or A1 by i parity.
-     - ``LANES`` = 1 regression, a second testbench top in the project's test target (planned).
+     - ``LANES`` = 1 regression (``make lanes1``, a second testbench top): regs, workload, frames, heldword and
+       random.
    * - R9
      - The pocket east of the top bank row (about 343 x 477 um) was to hold the register table. Its 2,900 scan
        flops and 3,600 other cells fill about 63% of it before taps, buffers and the clock tree, too dense to route
@@ -86,20 +90,21 @@ Testbench runs are runs of the top-level testbench with ``+test=NAME``. Runs mar
      - moderate
      - The register table stands in the band beside the coordinate generators. Only the AXI slave uses the
        pocket.
-     - Floorplan check, and local density and the congestion map at global route (planned).
+     - Floorplan check (``make check-floorplan``), and the congestion report at global route of run route-1.
    * - R10
      - The cell limit of 70,000 admits 105,000 synthesized cells against a plan of about 35,000.
      - moderate
      - No change. The limit is a ceiling set at twice the estimate, because synthesis settings alone move the
        count by half. The planned size stays about 35,000.
-     - First synthesis run record (synth-1), with cells by unit against the estimate (planned).
+     - First synthesis run record (synth-1), with cells by unit against the estimate.
    * - R11
      - Only ``dout1``, ``clk1`` and ``addr1[0:1]`` are on the macro's read edge. An address register beside the
        read pins was 0.35 to 0.5 mm from seven of the nine address bits, through soft-blocked channels.
      - moderate
      - The bank address register stands at the band end of the channel between banks, and the channel's routing
        budget counts these nets.
-     - Channel budget in the floorplan check, and the congestion map at global route (planned).
+     - Channel widths and blockages in the floorplan check, and the congestion report at global route of run
+       route-1, with no overflow on the tracks.
    * - C1
      - With OFFSET_X = -6 and SX = 24 the first pair of a row needs words 0 and 1 of an x-even bank, and on every
        other row word 1 is the older held word. Replacing the older word dropped word 1, which the same pair still
@@ -120,14 +125,15 @@ Testbench runs are runs of the top-level testbench with ``+test=NAME``. Runs mar
        hold uncertainty is only 50 ps.
      - serious
      - At most 100 ps of pin skew is specified for integration and added to the uncertainty between the clocks.
-     - Sign-off run: setup and hold between the clocks at the slow and fast corners (planned).
+     - Sign-off run signoff-1: setup and hold between the clocks at the slow and fast corners, with the skew in
+       the uncertainty between them. The clock report (``make check-clocks``) measures the trees' offset.
    * - C4
      - An asynchronous core reset changed registers that the AXI domain samples without synchronizers, at any
        point of the ``axi_clk`` cycle.
      - serious
      - Both edges of each reset are synchronized into its own domain, so every crossing stays register to
        register on related clocks.
-     - Crossings check (planned). ``+test=core_reset``, ``+test=axi_reset``, ``+test=both_resets`` from a random
+     - Crossings check of sign-off run signoff-1. ``+test=core_reset``, ``+test=axi_reset``, ``+test=both_resets`` from a random
        start state.
    * - C5
      - A core reset in the middle of a footprint restarted the loader while the controller went on with the rest

@@ -53,8 +53,11 @@ Units
    * - ``coord_gen``
      - one per lane: source coordinate, base corner, fractions, validity and bank word addresses
      - band
-   * - ``fetch_ctrl``, ``bank_fetch``
-     - held-word tags and stalls, bank address and read registers, bank-side select
+   * - ``fetch_ctrl``
+     - held-word tags and the conflict stall for all eight banks
+     - band, beside the sequencer
+   * - ``bank_fetch``
+     - bank address and read registers, bank-side select
      - beside each source bank
    * - ``corner_select``, ``interp_lane``
      - corner registers, seven interpolations and the weight multiply, per lane
