@@ -37,6 +37,67 @@ proc slew_violations {} {
   return $count
 }
 
+# The tree step balanced the two clocks on placement estimates. On extracted wires the AXI tree can stand
+# later than the core tree, so delay buffers come off its root until the mean arrivals meet again.
+proc root_delay_buffers {port} {
+  global block
+  set buffers {}
+  set net [[$block findBTerm $port] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match "${port}_delay_buffer_*" [$inst getName]] && [$iterm isInputSignal]} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    lappend buffers $next
+    set net [[$next findITerm X] getNet]
+  }
+  return $buffers
+}
+
+proc remove_root_buffer {port} {
+  global block
+  set net [[$block findBTerm $port] getNet]
+  set buffer [lindex [root_delay_buffers $port] 0]
+  set output [[$buffer findITerm X] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $buffer ? [continue] : $iterm}}]
+  [$buffer findITerm A] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+proc clock_offset {} {
+  expr {[mean_clock_arrival axi_clk slow] - [mean_clock_arrival core_clk slow]}
+}
+
+proc balance_clock_roots {limit} {
+  set removed 0
+  set offset [clock_offset]
+  set step 0.0
+  while {$offset > max($limit, $step / 2.0) && [llength [root_delay_buffers axi_clk]] > 0} {
+    remove_root_buffer axi_clk
+    incr removed
+    set next [clock_offset]
+    set step [expr {$offset - $next}]
+    set offset $next
+  }
+  puts [format "eco: %d buffers off the axi_clk root, trees %.3f ns apart at slow" $removed $offset]
+  return $removed
+}
+
 proc route_violations {file} {
   if {![file exists $file]} {
     return 0
@@ -53,11 +114,13 @@ set setup_slack [sta::worst_slack -max -corner slow]
 set hold_slack [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
 set slews [slew_violations]
 set antennas [check_antennas]
+set clock_offset [clock_offset]
 puts "eco: $slews slew, capacitance or fanout violations, $antennas antenna violations"
+puts [format "eco: axi_clk stands %.3f ns after core_clk at slow" $clock_offset]
 
 # Antenna repair adds diodes, repeaters and load gates to routed nets, whose slew is then repaired
 # on the new wires. Each round routes again, so the antennas are checked once more.
-if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $antennas > 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $antennas > 0 || $clock_offset > $clock_offset_limit} {
   remove_fillers
   set hold_cells [cell_list $tech_hold_cells]
   for {set round 0} {$round < $eco_rounds} {incr round} {
@@ -68,10 +131,13 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $antennas > 0} {
 
     # repair on the extracted wires
     global_route -start_incremental
+    if {$round == 0} {
+      balance_clock_roots $clock_offset_limit
+    }
     with_test_ports_free {
       repair_design
     }
-    if {$round == 0} {
+    if {$round == 0 || $setup_slack < 0 || $hold_slack < 0} {
       repair_timing -setup -setup_margin $setup_margin
       unset_dont_use $hold_cells
       repair_timing -hold -hold_margin $hold_margin
@@ -100,8 +166,11 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $antennas > 0} {
     set antennas [route_details $antenna_rounds]
     extract_corners
     set slews [slew_violations]
+    set setup_slack [sta::worst_slack -max -corner slow]
+    set hold_slack [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
     puts "eco: round $round, $slews slew, capacitance or fanout violations, $antennas antenna violations"
-    if {$slews == 0 && $antennas == 0} {
+    puts [format "eco: round %d, setup %.3f ns at slow, hold %.3f ns" $round $setup_slack $hold_slack]
+    if {$slews == 0 && $antennas == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
       break
     }
   }
