@@ -433,6 +433,8 @@ this table.
 Status
 ------
 
-RTL freeze has not been declared. The outline above is the planned one and will be fixed from the measured cell
-area at freeze. Figures in this document that rest on the SRAM's typical-only Liberty are estimates until
-sign-off measures them.
+RTL freeze is declared at commit ``819256a``, after the first routed block and its sign-off runs had called for
+their last RTL change (the reset bypass as a single kit mux). A later RTL change needs a reason from a report, a
+review or a failing test. The outline is fixed from the measured cell area at freeze: a die of 3,309.2 x
+2,206.2 um (3:2) and a core of 3,289.0 x 2,184.2 um, at 44.0% utilization before placement. Figures in this
+document that rest on the SRAM's typical-only Liberty are estimates.

@@ -53,3 +53,48 @@ Case files
 A case file in ``tests/cases`` holds register writes for ``$readmemh``: one 32-bit word per line in hexadecimal,
 in pairs of address and data, in the order in which they are written, closed by the address ``FFFFFFFF``. A line
 may be a ``//`` comment. The writes program the geometry, the table and the enable mask, but not CTRL.
+
+Testbench runs
+--------------
+
+The top-level testbench (``compounder_tb``) runs once for each of these, selected by ``+test=NAME``. Every run
+checks each voxel beat against the testbench's own reference and the port protocols by assertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - regs
+     - reset values, byte strobes, SLVERR on unmapped addresses and oversized footprints, a read and a write on
+       one edge, back-to-back writes whose second data is presented while the first is served
+   * - workload
+     - the test workload, printing ``FIGURE updates_per_cycle``, and the activity for power
+   * - backpressure
+     - random ``vox_ready`` and a bursty source
+   * - steer2020
+     - the combined 20/20 case
+   * - frames
+     - back-to-back frames with CONTINUOUS, beats counted per frame
+   * - midframe
+     - table and geometry writes while BUSY, and START with no enabled angle
+   * - misprogram
+     - footprints too small, with MISS_COUNT
+   * - heldword
+     - the held-word case of ``tests/cases/heldword.hex``
+   * - core_reset
+     - ``rst_n`` alone in mid-frame and during a load at its minimum length, an access in the first cycle after
+       it, the reset falling in every cycle of a write and of a read, and the reset path of scan test
+   * - axi_reset
+     - ``axi_rst_n`` alone in mid-frame and in every cycle of a write and of a read
+   * - both_resets
+     - both resets together at their minimum lengths, from random traffic
+   * - random
+     - seeded random geometries over the whole step range, on all eight angles, with zero weights and misses
+
+A second top, ``compounder_lanes1_tb``, runs regs, workload, frames, heldword and random with ``LANES`` = 1.
+
+One mutant of the sign-off draw survives: a reload of the AXI slave's held write data while a write is served.
+The slave raises its ready outputs only when idle and hands each accepted write to the register table at the next
+``axi_clk`` edge, so a reload can never reach an output under the valid/ready rules of the interface
+specification.
