@@ -8,7 +8,8 @@ read_sdc $::env(SDC)
 
 # routed parasitics, max rules at the slow corner and min rules at the fast one
 proc extract_corners {} {
-  global stage_dir extraction_rules
+  global stage_dir extraction_rules tech_dir
+  source $tech_dir/cut_resistance.tcl
   foreach {corner rules} {slow max fast min} {
     extract_parasitics -ext_model_file [format $extraction_rules $rules]
     write_spef $stage_dir/$corner.spef

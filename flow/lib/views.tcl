@@ -27,6 +27,7 @@ if {$view eq "abstract"} {
   write_verilog -remove_cells $fill_cells $stage_dir/$design.v
   write_sdc $stage_dir/$design.sdc
 } else {
+  source $tech_dir/cut_resistance.tcl
   extract_parasitics -ext_model_file [format $extraction_rules [dict get $view_rules $view]]
   write_spef $stage_dir/${design}_$view.spef
   read_spef $stage_dir/${design}_$view.spef

@@ -244,6 +244,11 @@ def write_rc(out):
         lines.append(f"set_wire_rc -corner {name} -signal -layers {{{' '.join(ESTIMATE_LAYERS)}}}")
         lines.append(f"set_wire_rc -corner {name} -clock -layers {{{' '.join(CLOCK_LAYERS)}}}")
     (out / "layer_rc_corners.tcl").write_text("\n".join(lines) + "\n")
+
+    # Extraction takes each cut's resistance from the technology layers, which the platform's view leaves at 0.
+    # The kit's figures go onto them, as sign-off puts them, so that the flow's extracted clock arrivals agree.
+    lines = [f"[[ord::get_db_tech] findLayer {via}] setResistance {files['nom'][2][via]}" for via in VIA_LAYERS]
+    (out / "cut_resistance.tcl").write_text("\n".join(lines) + "\n")
     return files
 
 
