@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow on the full design. Setup is the worst slack at the slow corner
 (ss_100C_1v60) in the functional mode and hold the worst at the fast corner (ff_n40C_1v95). A record of
-each run that decided something stands beside this table.
+each run that decided something stands beside this table. Overflow is counted against the routing tracks;
+global routing also keeps a reserve by layer adjustments, which some tiles exceed. ``runs/signoff.csv`` holds
+the figures of run signoff-3, written by sign-off's record option.
 
 .. list-table::
    :header-rows: 1
@@ -48,3 +50,53 @@ each run that decided something stands beside this table.
      - 2
      - 0.520
      - route-1
+   * - route-2
+     - ``c108edd``
+     - GDS, sign-off by group
+     - +1.129
+     - 0
+     - +0.068
+     - 0 on the tracks
+     - 2
+     - not recorded
+     - route-2
+   * - correlation-1
+     - ``5212c8a``
+     - GDS, sign-off timing
+     - +1.032
+     - 0
+     - +0.078
+     - 0 on the tracks
+     - not run
+     - not recorded
+     - correlation-1
+   * - signoff-1
+     - ``044b97b``
+     - whole sign-off
+     - +1.032
+     - 0
+     - +0.078
+     - 0 on the tracks
+     - 0
+     - 0.472
+     - signoff-1
+   * - signoff-2
+     - ``3f44f5b``
+     - whole sign-off
+     - +1.031
+     - 0
+     - +0.078
+     - 0 on the tracks
+     - 0
+     - 0.477
+     - signoff-2
+   * - signoff-3
+     - ``7edb5cd``
+     - whole sign-off, SIGNOFF PASS
+     - +1.032
+     - 0
+     - +0.078
+     - 0 on the tracks
+     - 0
+     - 0.476
+     - signoff-2
