@@ -22,29 +22,8 @@ estimate_parasitics -placement
 
 # The builder may leave the AXI tree far ahead of the core tree, while every path between them is timed in
 # one core period. Clock buffers at the AXI root then bring its registers to the core registers' mean arrival.
-proc delay_clock_root {port master} {
-  global block
-  set net [[$block findBTerm $port] getNet]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set index 0
-  while {[$block findInst ${port}_delay_buffer_$index] ne "NULL" || [$block findNet ${port}_delay_$index] ne "NULL"} {
-    incr index
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_delay_buffer_$index]
-  set output [odb::dbNet_create $block ${port}_delay_$index]
-  $output setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-}
-
-set core_arrival [mean_clock_arrival core_clk slow]
-set axi_arrival [mean_clock_arrival axi_clk slow]
+set core_arrival [crossing_clock_arrival core_clk slow]
+set axi_arrival [crossing_clock_arrival axi_clk slow]
 set step 0.0
 set inserted 0
 while {$core_arrival - $axi_arrival > $step / 2.0} {
@@ -54,12 +33,12 @@ while {$core_arrival - $axi_arrival > $step / 2.0} {
   delay_clock_root axi_clk $clock_balance_buffer
   incr inserted
   estimate_parasitics -placement
-  set arrival [mean_clock_arrival axi_clk slow]
+  set arrival [crossing_clock_arrival axi_clk slow]
   set step [expr {$arrival - $axi_arrival}]
   set axi_arrival $arrival
 }
 puts [format "cts: %d buffers at the axi_clk root, mean arrivals core_clk %.3f and axi_clk %.3f ns at slow, %.3f and %.3f at fast" \
-  $inserted $core_arrival $axi_arrival [mean_clock_arrival core_clk fast] [mean_clock_arrival axi_clk fast]]
+  $inserted $core_arrival $axi_arrival [crossing_clock_arrival core_clk fast] [crossing_clock_arrival axi_clk fast]]
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_clock_latency -digits 3

@@ -1,5 +1,5 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach part {common scan repair route eco} {
+foreach part {common scan clock repair route eco} {
   source $flow_dir/settings/$part.tcl
 }
 source $flow_dir/lib/corners.tcl
@@ -7,14 +7,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # routed parasitics, max rules at the slow corner and min rules at the fast one
+source $flow_dir/lib/extraction.tcl
 proc extract_corners {} {
-  global stage_dir extraction_rules tech_dir
-  source $tech_dir/cut_resistance.tcl
-  foreach {corner rules} {slow max fast min} {
-    extract_parasitics -ext_model_file [format $extraction_rules $rules]
-    write_spef $stage_dir/$corner.spef
-    read_spef -corner $corner $stage_dir/$corner.spef
-  }
+  global stage_dir design
+  write_def $stage_dir/extract.def
+  extract_routed $stage_dir/extract.def [list max $stage_dir/slow.spef min $stage_dir/fast.spef]
+  read_spef -corner slow $stage_dir/slow.spef
+  read_spef -corner fast $stage_dir/fast.spef
 }
 
 # Sign-off judges slew on the nets that the test pins hold constant, which the timer here leaves out
@@ -38,8 +37,8 @@ proc slew_violations {} {
   return $count
 }
 
-# The tree step balanced the two clocks on placement estimates. On extracted wires the AXI tree can stand
-# later than the core tree, so delay buffers come off its root until the mean arrivals meet again.
+# The tree step balanced the two clocks on placement estimates. On extracted wires the trees can stand
+# apart at the crossing, so delay buffers come off the axi_clk root, or go on, by the delay of one buffer.
 proc root_delay_buffers {port} {
   global block
   set buffers {}
@@ -81,22 +80,52 @@ proc remove_root_buffer {port} {
 }
 
 proc clock_offset {} {
-  expr {[mean_clock_arrival axi_clk slow] - [mean_clock_arrival core_clk slow]}
+  expr {[crossing_clock_arrival axi_clk slow] - [crossing_clock_arrival core_clk slow]}
 }
 
 proc balance_clock_roots {limit} {
-  set removed 0
+  global clock_balance_buffer clock_trim_buffers
   set offset [clock_offset]
-  set step 0.0
-  while {$offset > max($limit, $step / 2.0) && [llength [root_delay_buffers axi_clk]] > 0} {
-    remove_root_buffer axi_clk
-    incr removed
-    set next [clock_offset]
-    set step [expr {$offset - $next}]
-    set offset $next
+  if {abs($offset) <= $limit} {
+    return 0
   }
-  puts [format "eco: %d buffers off the axi_clk root, trees %.3f ns apart at slow" $removed $offset]
-  return $removed
+  set buffers [root_delay_buffers axi_clk]
+  if {$buffers eq ""} {
+    error "eco: the trees stand [format %.3f $offset] ns apart and axi_clk has no delay buffer to measure"
+  }
+  set first [lindex $buffers 0]
+  set name [get_full_name [get_cells [$first getName]]]
+  set step [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+  set count [expr {int(round($offset / $step))}]
+  if {$count > [llength $buffers]} {
+    set count [llength $buffers]
+  }
+  if {$count != 0} {
+    for {set index 0} {$index < $count} {incr index} {
+      remove_root_buffer axi_clk
+    }
+    for {set index 0} {$index < -$count} {incr index} {
+      delay_clock_root axi_clk $clock_balance_buffer
+    }
+    puts [format "eco: trees %.3f ns apart at slow, %d buffers of %.3f ns off the axi_clk root" $offset $count $step]
+    return $count
+  }
+
+  # Less than half a buffer apart: the first buffer takes the size that brings the trees closest. Its
+  # wires stay, so the extracted parasitics still hold.
+  set best [list [expr {abs($offset)}] [[$first getMaster] getName]]
+  foreach master $clock_trim_buffers {
+    $first swapMaster [[ord::get_db] findMaster $master]
+    set trial [clock_offset]
+    if {abs($trial) < [lindex $best 0]} {
+      set best [list [expr {abs($trial)}] $master]
+    }
+  }
+  $first swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  set ::clock_trimmed 1
+  puts [format "eco: trees %.3f ns apart at slow, first axi_clk root buffer now %s, %.3f ns apart" \
+    $offset [lindex $best 1] [clock_offset]]
+  return 0
 }
 
 proc route_violations {file} {
@@ -121,7 +150,7 @@ puts [format "eco: axi_clk stands %.3f ns after core_clk at slow" $clock_offset]
 
 # Antenna repair adds diodes, repeaters and load gates to routed nets, whose slew is then repaired
 # on the new wires. Each round routes again, so the antennas are checked once more.
-if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $antennas > 0 || $clock_offset > $clock_offset_limit} {
+if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $antennas > 0 || abs($clock_offset) > $clock_offset_limit} {
   remove_fillers
   set hold_cells [cell_list $tech_hold_cells]
   for {set round 0} {$round < $eco_rounds} {incr round} {
@@ -132,9 +161,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $antennas > 0 || $clock
 
     # repair on the extracted wires
     global_route -start_incremental
-    if {$round == 0} {
-      balance_clock_roots $clock_offset_limit
-    }
+    set clock_trimmed 0
+    balance_clock_roots $clock_offset_limit
     with_test_ports_free {
       repair_design
     }
@@ -169,9 +197,12 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $antennas > 0 || $clock
     set slews [slew_violations]
     set setup_slack [sta::worst_slack -max -corner slow]
     set hold_slack [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+    set clock_offset [clock_offset]
     puts "eco: round $round, $slews slew, capacitance or fanout violations, $antennas antenna violations"
-    puts [format "eco: round %d, setup %.3f ns at slow, hold %.3f ns" $round $setup_slack $hold_slack]
-    if {$slews == 0 && $antennas == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
+    puts [format "eco: round %d, setup %.3f ns at slow, hold %.3f ns, axi_clk %.3f ns after core_clk" $round $setup_slack $hold_slack $clock_offset]
+    # a trimmed offset is the closest that the buffer sizes reach
+    if {$slews == 0 && $antennas == 0 && $setup_slack >= 0 && $hold_slack >= 0 \
+        && (abs($clock_offset) <= $clock_offset_limit || $clock_trimmed)} {
       break
     }
   }

@@ -28,7 +28,8 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
-estimate_parasitics -global_routing
+# the estimate that the layer capacitance check compares with extraction after routing
+estimate_parasitics -global_routing -spef_file $stage_dir/estimate.spef
 report_stage global_route_repaired $route_setup_margin
 
 # antennas

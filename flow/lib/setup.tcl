@@ -25,8 +25,9 @@ set dbu [$block getDbUnitsPerMicron]
 # constraints
 read_sdc $::env(SDC)
 
-# layer rc
+# layer rc, and estimates from the kit's max extraction rules where the router can make them
 source $tech_dir/$tech_layer_rc
+estimate_from_rules [format $extraction_rules max]
 
 # cells barred from the layout steps
 set stream [open $tech_dir/$tech_dont_use]

@@ -7,4 +7,4 @@ set antenna_ratio_margin 20
 set antenna_rounds 4
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 # setup margin, for repair on global routes and its report
-set route_setup_margin 0.4
+set route_setup_margin 0.25
