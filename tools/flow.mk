@@ -14,7 +14,7 @@ $(RESULTS)/synth/$(DESIGN).v: $(RESULTS)/synth/inputs.sha256
 
 # floorplan, power grid and scan flops
 FLOORPLAN_SCRIPTS := flow/settings/common.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl \
-  flow/lib/setup.tcl flow/lib/hooks.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl
+  flow/lib/setup.tcl flow/lib/hooks.tcl $(LAYOUT_HOOKS) flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl
 
 $(RESULTS)/floorplan/inputs.sha256: FORCE $(NETLIST) $(SDC) $(TECH_FILES) $(FLOORPLAN_SCRIPTS)
 	$(call hash_inputs,$(LAYPNR) --version,$(TECH_SETUP))
@@ -72,8 +72,9 @@ $(RESULTS)/route/$(DESIGN).odb: $(RESULTS)/route/inputs.sha256
 	@$(REPORT_TIME)
 
 # timing eco on the routed block
-ECO_SCRIPTS := flow/settings/common.tcl flow/settings/scan.tcl flow/settings/repair.tcl flow/settings/route.tcl flow/settings/eco.tcl \
-  flow/lib/corners.tcl flow/lib/hooks.tcl flow/lib/eco.tcl
+ECO_SCRIPTS := flow/settings/common.tcl flow/settings/scan.tcl flow/settings/clock.tcl flow/settings/repair.tcl \
+  flow/settings/route.tcl flow/settings/eco.tcl flow/lib/corners.tcl flow/lib/hooks.tcl $(LAYOUT_HOOKS) flow/lib/eco.tcl \
+  flow/lib/extraction.tcl flow/lib/extract.tcl
 
 $(RESULTS)/eco/inputs.sha256: FORCE $(RESULTS)/route/$(DESIGN).odb $(SDC) $(TECH_FILES) $(ECO_SCRIPTS)
 	$(call hash_inputs,$(LAYPNR) --version,$(TECH_SETUP))
@@ -83,8 +84,9 @@ $(RESULTS)/eco/$(DESIGN).odb: $(RESULTS)/eco/inputs.sha256
 	  $(LAYOUT) -log $(@D)/eco.log flow/lib/eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
 	@$(REPORT_TIME)
 
-# hand-off views, one session for the abstract and one for each corner
-VIEW_SCRIPTS := flow/settings/common.tcl flow/settings/route.tcl flow/settings/views.tcl flow/lib/views.tcl
+# hand-off views, one session for the abstract, one for each corner and one for each mode's constraints
+VIEW_SCRIPTS := flow/settings/common.tcl flow/settings/route.tcl flow/settings/views.tcl flow/lib/views.tcl \
+  flow/lib/extraction.tcl flow/lib/extract.tcl
 
 $(RESULTS)/views/inputs.sha256: FORCE $(RESULTS)/eco/$(DESIGN).odb $(SDC) $(TECH_FILES) $(VIEW_SCRIPTS)
 	$(call hash_inputs,$(LAYPNR) --version,$(TECH_SETUP))
@@ -94,7 +96,14 @@ $(RESULTS)/views/$(DESIGN).lef: $(RESULTS)/views/inputs.sha256
 	  $(LAYOUT) -log $(@D)/abstract.log flow/lib/views.tcl > /dev/null || { tail -20 $(@D)/abstract.log; exit 1; }
 	@$(REPORT_TIME)
 
+# timing views in func
 $(RESULTS)/views/$(DESIGN)_%.lib: $(RESULTS)/views/inputs.sha256 $(RESULTS)/views/$(DESIGN)_views.sdc
 	START_DB=$(RESULTS)/eco/$(DESIGN).odb SDC=$(RESULTS)/views/$(DESIGN)_views.sdc TECH_DIR=$(TECH_DIR) STAGE_DIR=$(@D) VIEW=$* \
+	  SIGNOFF_MODE=func $(LAYOUT) -log $(@D)/$*.log flow/lib/views.tcl > /dev/null || { tail -20 $(@D)/$*.log; exit 1; }
+	@$(REPORT_TIME)
+
+# each mode's constraints as read on the slow corner's extraction, which that corner's session writes
+$(RESULTS)/views/$(DESIGN)_%.sdc: $(RESULTS)/views/inputs.sha256 $(RESULTS)/views/$(DESIGN)_ss_100C_1v60.lib
+	START_DB=$(RESULTS)/eco/$(DESIGN).odb SDC=$(SDC) TECH_DIR=$(TECH_DIR) STAGE_DIR=$(@D) VIEW=$* SIGNOFF_MODE=$* \
 	  $(LAYOUT) -log $(@D)/$*.log flow/lib/views.tcl > /dev/null || { tail -20 $(@D)/$*.log; exit 1; }
 	@$(REPORT_TIME)

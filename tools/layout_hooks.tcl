@@ -7,10 +7,19 @@ proc route_globally {report} {
 set clock_max_skew 0.15
 
 proc build_clock_trees {buffers root} {
-  global clock_max_skew
-  clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $clock_max_skew
+  global clock_max_skew clock_sink_cluster_size clock_sink_cluster_diameter
+  clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter
 }
 
 proc report_congestion {report} {
   check_routability -allow_congestion -report_file $report
+}
+
+# The router's estimates foretell extraction from the kit's rules, with the extraction engine whose results lie
+# nearest sign-off's extraction on this block. The flow's own scripts may set layer RC after this, which must
+# not end it.
+proc estimate_from_rules {rules} {
+  set_extraction_version e6c046fa
+  set_extraction_rules_file -flow $rules
 }
