@@ -8,8 +8,6 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-import numpy
-
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A"
 SRAM_LEF = ROOT / "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
@@ -34,21 +32,6 @@ write_spef {spef}
 def fail(message):
     print(f"layer_rc: FAIL {message}")
     sys.exit(1)
-
-
-def read_layer_rc(path):
-    capacitance = {}
-    signal_layers = []
-    for line in path.read_text().splitlines():
-        found = re.match(r"set_layer_rc\s+(?:-corner\s+\S+\s+)?-layer\s+(\S+)\s+-capacitance\s+(\S+)", line)
-        if found:
-            capacitance[found.group(1)] = float(found.group(2))
-        found = re.match(r"set_wire_rc\s+(?:-corner\s+\S+\s+)?-signal\s+-layers\s+\{([^}]*)\}", line)
-        if found:
-            signal_layers = found.group(1).split()
-    if not capacitance:
-        fail(f"{path} sets no layer capacitance")
-    return capacitance, signal_layers
 
 
 def canonical(name):
@@ -156,10 +139,10 @@ def extract(def_file, corner, spef):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="compare the flow's layer capacitance with extraction on routed nets")
+    parser = argparse.ArgumentParser(description="compare the flow's estimate before routing with extraction on routed nets")
     parser.add_argument("def_file", type=Path, help="routed DEF")
     parser.add_argument("spef", type=Path, help="SPEF extracted from the DEF")
-    parser.add_argument("--layer-rc", type=Path, default=ROOT / "build/tech/layer_rc.tcl")
+    parser.add_argument("--estimate", type=Path, help="SPEF of the flow's estimate on the global routes")
     parser.add_argument("--extract", metavar="CORNER",
                         help="only write the SPEF, extracted here with the kit's rules of CORNER (min, nom, max)")
     args = parser.parse_args()
@@ -170,18 +153,20 @@ def main():
         extract(args.def_file, args.extract, args.spef)
         print(f"layer_rc: {args.def_file} extracted with the {args.extract} rules into {args.spef}")
         return
-    for path in (args.layer_rc, args.spef):
+    if args.estimate is None:
+        fail("no estimate given")
+    for path in (args.estimate, args.spef):
         if not path.is_file():
             fail(f"{path} does not exist")
 
-    table, signal_layers = read_layer_rc(args.layer_rc)
     nets, skipped = read_def(args.def_file)
     extracted = read_spef(args.spef)
+    estimated = read_spef(args.estimate)
 
-    # signal nets over the length floor, with their estimate from routed length and the table
+    # long signal nets, grouped by the routed layer that carries most of each
     rows = []
-    unknown = set()
     missing = 0
+    unestimated = 0
     for name, lengths in nets.items():
         total = sum(lengths.values())
         if total < MIN_LENGTH_UM:
@@ -189,51 +174,51 @@ def main():
         if name not in extracted or extracted[name] <= 0:
             missing += 1
             continue
-        unknown |= set(lengths) - set(table)
-        estimate = sum(length * table.get(layer, 0.0) for layer, length in lengths.items())
+        if name not in estimated or estimated[name] <= 0:
+            unestimated += 1
+            continue
         dominant = max(lengths, key=lengths.get)
-        rows.append((name, lengths, estimate, extracted[name], dominant))
-    if unknown:
-        fail(f"the table has no capacitance for {', '.join(sorted(unknown))}")
+        rows.append((name, total, estimated[name], extracted[name], dominant))
     if not rows:
-        fail(f"no routed signal net of {MIN_LENGTH_UM:.0f} um or more is in both files")
-    if missing > 0.01 * (len(rows) + missing):
-        fail(f"{missing} of {len(rows) + missing} long nets have no parasitics: the SPEF is of another layout")
+        fail(f"no routed signal net of {MIN_LENGTH_UM:.0f} um or more is in all three files")
+    count = len(rows) + missing + unestimated
+    if missing > 0.01 * count:
+        fail(f"{missing} of {count} long nets have no parasitics: the SPEF is of another layout")
+    # The layout after the estimate gains repair cells and their nets, which the estimate can't hold.
+    if unestimated > 0.1 * count:
+        fail(f"{unestimated} of {count} long nets have no estimate: the estimate is of another layout")
 
-    # fitted capacitance per um of each layer, for the record
-    layers = sorted({layer for _, lengths, _, _, _ in rows for layer in lengths}, key=lambda layer: (layer != "li1", layer))
-    matrix = numpy.array([[lengths.get(layer, 0.0) for layer in layers] for _, lengths, _, _, _ in rows])
-    fitted, *_ = numpy.linalg.lstsq(matrix, numpy.array([row[3] for row in rows]), rcond=None)
-
-    print(f"{'layer':<6} {'table':>10} {'fitted':>10} {'nets':>6} {'median':>8} {'within':>7}")
-    print(f"{'':<6} {'fF/um':>10} {'fF/um':>10} {'':>6} {'error':>8} {'15%':>7}")
+    print(f"{'layer':<6} {'nets':>6} {'median':>8} {'within':>7}")
+    print(f"{'':<6} {'':>6} {'error':>8} {'15%':>7}")
     failures = []
-    errors_all = []
-    for index, layer in enumerate(layers):
+    layers = sorted({row[4] for row in rows}, key=lambda layer: (layer != "li1", layer))
+    for layer in layers:
         errors = [estimate / actual - 1.0 for _, _, estimate, actual, dominant in rows if dominant == layer]
-        errors_all += errors
-        if errors:
-            median = statistics.median(errors)
-            within = sum(abs(error) <= NET_LIMIT for error in errors) / len(errors)
-            print(f"{layer:<6} {table[layer] * 1e3:>10.4f} {fitted[index] * 1e3:>10.4f} {len(errors):>6} "
-                  f"{median:>+8.1%} {within:>7.1%}")
-            if abs(median) > MEDIAN_LIMIT:
-                failures.append(f"{layer}: median error {median:+.1%}, beyond {MEDIAN_LIMIT:.0%}")
-        else:
-            print(f"{layer:<6} {table[layer] * 1e3:>10.4f} {fitted[index] * 1e3:>10.4f} {0:>6} {'':>8} {'':>7}")
+        median = statistics.median(errors)
+        within = sum(abs(error) <= NET_LIMIT for error in errors) / len(errors)
+        print(f"{layer:<6} {len(errors):>6} {median:>+8.1%} {within:>7.1%}")
+        if abs(median) > MEDIAN_LIMIT:
+            failures.append(f"{layer}: median error {median:+.1%}, beyond {MEDIAN_LIMIT:.0%}")
+    errors_all = [estimate / actual - 1.0 for _, _, estimate, actual, _ in rows]
     median = statistics.median(errors_all)
     within = sum(abs(error) <= NET_LIMIT for error in errors_all) / len(errors_all)
-    print(f"{'all':<6} {'':>10} {'':>10} {len(errors_all):>6} {median:>+8.1%} {within:>7.1%}")
+    print(f"{'all':<6} {len(errors_all):>6} {median:>+8.1%} {within:>7.1%}")
 
-    # The placement estimate takes one figure for every signal wire. Shown for the record, with no bar.
-    if signal_layers and all(layer in table for layer in signal_layers):
-        average = sum(table[layer] for layer in signal_layers) / len(signal_layers)
-        errors = [sum(lengths.values()) * average / actual - 1.0 for _, lengths, _, actual, _ in rows]
-        print(f"{'wire':<6} {average * 1e3:>10.4f} {'':>10} {len(errors):>6} {statistics.median(errors):>+8.1%} "
-              f"{sum(abs(error) <= NET_LIMIT for error in errors) / len(errors):>7.1%}  "
-              f"(set_wire_rc -signal, {' and '.join(signal_layers)})")
-    print(f"layer_rc: {len(rows)} signal nets of {MIN_LENGTH_UM:.0f} um or more, grouped by the layer that carries "
-          f"most of each; {missing} not in the SPEF, {skipped} wire pieces after a via not counted")
+    # by routed length, for the record
+    print(f"{'length um':<12} {'nets':>6} {'median':>8} {'within':>7}")
+    ordered = sorted(rows, key=lambda row: row[1])
+    classes = 5
+    for index in range(classes):
+        part = ordered[index * len(ordered) // classes:(index + 1) * len(ordered) // classes]
+        if not part:
+            continue
+        errors = [estimate / actual - 1.0 for _, _, estimate, actual, _ in part]
+        within_part = sum(abs(error) <= NET_LIMIT for error in errors) / len(errors)
+        print(f"{part[0][1]:>5.0f}-{part[-1][1]:<6.0f} {len(errors):>6} {statistics.median(errors):>+8.1%} "
+              f"{within_part:>7.1%}")
+
+    print(f"layer_rc: {len(rows)} signal nets of {MIN_LENGTH_UM:.0f} um or more; {missing} not in the extraction, "
+          f"{unestimated} not in the estimate, {skipped} wire pieces after a via not counted in the lengths")
     if within < NET_SHARE:
         failures.append(f"{within:.1%} of nets within {NET_LIMIT:.0%}, under {NET_SHARE:.0%}")
     for message in failures:
