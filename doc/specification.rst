@@ -127,9 +127,40 @@ Memories
 Every macro stands behind the ``sram_512x32`` wrapper, in which port 0 writes and port 1 reads. In ``test_mode``
 the wrapper deselects both ports, so scan patterns never read or write the arrays. The macro has only a typical
 Liberty view (tt, 1.8 V, 25 C). Sign-off derates it by 10%, and every figure below that rests on it is marked as
-an estimate. Read data leave 0.38 to 0.53 ns after the falling clock edge. The Liberty's 0.04 ns slew limit on
-address and mask pins is met by no cell, so the flow times the macro with a run-time copy of the Liberty without
-that limit and sets a maximum transition of 0.5 ns on those pins in the SDC.
+an estimate. Read data leave 0.38 to 0.53 ns after the falling clock edge.
+
+The macro's view characterizes its input pins only up to a slew of 0.04 ns and limits its address and mask pins
+to that figure, which no cell meets: a ``buf_16`` or ``buf_12`` next to a pin drives the pin's 6.9 fF over the
+15 to 20 um of wire that pin access needs at 0.06 to 0.08 ns at ss, 1.60 V, 100 C, for any input slew up to the
+design's 0.75 ns. This is a deviation from the requirement that the technology set-up only tightens the kit.
+The set-up's run-time copy of the view, which the flow and sign-off read, holds every data, address, mask and
+control input of the macro to 0.15 ns instead (it was 0.75 ns). The figure is about twice the ideal one, so that
+repair meets it with the buffer sizes and distances that placement leaves and on estimates that read extraction
+up to 15% low. The constraints can't hold the pins, because ``set_max_transition`` takes no pins. At 0.15 ns the
+macro's setup, hold and clock-to-output figures are extrapolated 3.75 times past the tables' last point (the
+tables are flat in slew, so the figures stay the same). Like every other figure of the macro, they are estimates
+because the view is typical-only. The clock pins are left to the clock tree. At ss they reach 0.14 to 0.24 ns
+on the layout of run signoff-3 and up to 0.33 ns on later trees, up to eight times the tables' last point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro input pins
+     - kit's view
+     - set-up's copy
+     - past the tables' last point (0.04 ns)
+   * - ``addr0``, ``addr1``, ``wmask0``
+     - 0.04 ns
+     - 0.15 ns (deviation: relaxed)
+     - 3.75 times
+   * - ``din0``, ``csb0``, ``web0``, ``csb1``
+     - none (design's 0.75 ns)
+     - 0.15 ns (tightened)
+     - 3.75 times
+   * - ``clk0``, ``clk1``
+     - none (design's 0.75 ns)
+     - unchanged, held by the clock tree
+     - up to 8 times (0.33 ns measured)
 
 Source bank layout
 ~~~~~~~~~~~~~~~~~~

@@ -15,14 +15,16 @@ sdc = ["flow/compounder.sdc"]
 name = "shift"
 sdc = ["flow/compounder.sdc"]
 
+# Sign-off reads the technology set-up's copy of the SRAM view, as the flow does. The kit's view limits
+# the address and mask pins to 0.04 ns, which no cell drives. The copy holds every input but the clocks to
+# 0.15 ns instead (flow/tech/setup.py, SRAM_PIN_SLEW), and otherwise matches the kit's view line for line.
+# No pin is then left with a limit that no cell meets, so no [[timing.macro_pin]] entry stands. Such an
+# entry would hold its pins to the design's 0.75 ns limit in place of the copy's 0.15 ns.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-[[timing.macro_pin]]
-name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
-reason = "the SRAM view limits its address and mask pins to 0.04 ns, which no cell of the library drives; they are held to the design's 0.75 ns limit instead, and their setup tables do not change with slew"
 
 [[inserted]]
 hold = { scan_en = 0 }

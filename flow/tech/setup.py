@@ -16,6 +16,16 @@ SRAM_LEF = MACROS / f"lef/{SRAM}.lef"
 CELL_LEF = CELLS / "lef/sky130_fd_sc_hd.lef"
 DIODE = "sky130_fd_sc_hd__diode_2"
 
+# The SRAM view characterizes its input pins only up to 0.04 ns of slew and limits its address and mask
+# buses to that figure, which no cell meets. The copy holds every input pin but the two clocks to this
+# limit instead. A buf_16 or buf_12 next to a pin drives its 6.9 fF over the 15 to 20 um of wire that pin
+# access needs at 0.06 to 0.08 ns at ss_100C_1v60, for any input slew up to the design's 0.75 ns. The limit
+# is about twice that, so that repair_design meets it with the buffer sizes and the distances from the
+# pin that placement leaves, and on placement and global-route estimates that read extraction up to 15%
+# low. The SRAM's setup, hold and clock-to-output tables are then extrapolated 3.75 times past their last
+# point (they are flat in slew), where the view dropped to 0.75 ns asked for almost 19 times.
+SRAM_PIN_SLEW = 0.15
+
 CLOCK_LAYERS = ["met3", "met4"]
 
 # one layer each way for signal wires before routing
@@ -76,22 +86,30 @@ def write_cell_lists(out):
 
 
 def write_sram_lib(out):
-    # The view limits the address and mask buses to 0.04 ns, which no cell meets. The copy drops
-    # those limits, and the design limit of the constraints holds the pins instead.
+    # The address and mask buses' 0.04 ns limit becomes SRAM_PIN_SLEW, and the other inputs, which the
+    # view leaves to the design's limit, gain the same. The clock pins are left to the clock tree.
     text = SRAM_LIB.read_text().splitlines(keepends=True)
     kept = []
-    bus = None
-    dropped = 0
+    group = None
+    replaced = added = 0
     for line in text:
-        opened = re.match(r"\s*bus\s*\(\s*(\w+)\s*\)", line)
+        opened = re.match(r"\s*(bus|pin)\s*\(\s*(\w+)\s*\)", line)
         if opened:
-            bus = opened.group(1)
-        if bus and re.match(r"(addr|wmask)\d$", bus) and re.match(r"\s*max_transition\s*:\s*0\.04\s*;", line):
-            dropped += 1
+            # a bus or a lone pin; the bit pins inside a bus, such as pin(din0[31:0]), don't match
+            group = opened.group(2)
+        if group and re.match(r"(addr|wmask)\d$", group) and re.match(r"\s*max_transition\s*:\s*0\.04\s*;", line):
+            kept.append(re.sub(r"0\.04", f"{SRAM_PIN_SLEW}", line))
+            replaced += 1
             continue
         kept.append(line)
-    if dropped != 3:
-        sys.exit(f"setup: expected 3 slew limits on address and mask buses in {SRAM_LIB}, found {dropped}")
+        if group and re.match(r"(din|csb|web)\d$", group) and re.match(r"\s*direction\s*:\s*input\s*;", line):
+            indent = re.match(r"(\s*)", line).group(1)
+            kept.append(f"{indent}max_transition : {SRAM_PIN_SLEW};\n")
+            added += 1
+    if replaced != 3:
+        sys.exit(f"setup: expected 3 slew limits on address and mask buses in {SRAM_LIB}, found {replaced}")
+    if added != 4:
+        sys.exit(f"setup: expected 4 data and control inputs without a slew limit in {SRAM_LIB}, found {added}")
     path = out / SRAM_LIB.name
     path.write_text("".join(kept))
     return path
