@@ -95,20 +95,77 @@ $(RESULTS)/final/$(DESIGN).png: $(RESULTS)/final/$(DESIGN).gds flow/lib/gds.py
 	  --layers $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp --out $@ > $(@D)/picture.log 2>&1 \
 	  || { tail $(@D)/picture.log; exit 1; }
 
-# hand-off views: abstract, netlist, constraints, and timing and parasitics at each corner
+# hand-off views: abstract, netlist, the constraints of each mode, timing and parasitics at each corner,
+# and the flow's technology set-up
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES := func shift
+VIEW_TECH := dont_use.txt clock_cells.txt hold_cells.txt antenna_cells.txt layer_rc.tcl layer_rc_corners.tcl \
+  cut_resistance.tcl
 
-views: $(RESULTS)/final/$(DESIGN).gds $(RESULTS)/views/$(DESIGN).lef \
-  $(patsubst %,$(RESULTS)/views/$(DESIGN)_%.lib,$(VIEW_CORNERS))
+views: $(RESULTS)/final/$(DESIGN).gds $(RESULTS)/views/$(DESIGN).lef $(RESULTS)/views/$(DESIGN).v \
+  $(patsubst %,$(RESULTS)/views/$(DESIGN)_%.lib,$(VIEW_CORNERS)) \
+  $(patsubst %,$(RESULTS)/views/$(DESIGN)_%.spef,$(VIEW_CORNERS)) \
+  $(patsubst %,$(RESULTS)/views/$(DESIGN)_%.sdc,$(VIEW_MODES)) \
+  $(addprefix $(RESULTS)/views/,$(VIEW_TECH))
+	@ls -l $(RESULTS)/views
 
 # A timing view counts the driving cell of each port into its arcs, so the views are written without them.
 $(RESULTS)/views/$(DESIGN)_views.sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# the whole flow, then sign-off
+# the abstract's session writes the netlist, and each corner's session its parasitics
+$(RESULTS)/views/$(DESIGN).v: $(RESULTS)/views/$(DESIGN).lef
+$(patsubst %,$(RESULTS)/views/$(DESIGN)_%.spef,$(VIEW_CORNERS)): $(RESULTS)/views/$(DESIGN)_%.spef: \
+  $(RESULTS)/views/$(DESIGN)_%.lib
+
+# the technology set-up that the flow ran with, as setup.py wrote it
+$(addprefix $(RESULTS)/views/,$(VIEW_TECH)): $(RESULTS)/views/%: $(TECH_DIR)/layer_rc.tcl
+	@mkdir -p $(@D)
+	cp $(TECH_DIR)/$* $@
+
+# the whole flow, then sign-off and the project's own checks on the layout and extraction that sign-off judged.
+# Every step runs whatever the others gave; the target fails if any failed. 'make signoff-checks' runs the own
+# checks alone on the last sign-off run's results.
+SIGNOFF_CHECKS := check-scan-shift check-xprop check-clocks check-layer-rc check-stage-margins
+SIGNOFF_LOG = $(RESULTS)/signoff/$(DESIGN).log
+SIGNOFF_SPEF = $(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
+# through a variable, so that 'make -n signoff' runs no check and no sign-off
+CHECK_MAKE = $(MAKE) --no-print-directory ROUTED_SPEF=$(SIGNOFF_SPEF) CLOCK_SPEF=$(SIGNOFF_SPEF)
+
+# $(1) is run, or skip for the own checks alone
+define signoff_and_checks
+	@mkdir -p $(RESULTS)/signoff; summary=""; failed=0; passed=0; \
+	if [ "$(1)" = run ]; then \
+	  signoff run signoff/$(DESIGN).toml 2>&1 | tee $(SIGNOFF_LOG); status=$${PIPESTATUS[0]}; \
+	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -1); \
+	  if [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS "* ]]; then \
+	    summary+="signoff: pass ($$verdict)"$$'\n'; passed=$$((passed + 1)); \
+	  else \
+	    summary+="signoff: fail (exit $$status, $${verdict:-no verdict}; $(SIGNOFF_LOG))"$$'\n'; failed=$$((failed + 1)); \
+	  fi; \
+	else \
+	  summary+="signoff: not run, the checks read $(SIGNOFF_DIR)"$$'\n'; \
+	fi; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(CHECK_MAKE) $$check; then \
+	    summary+="$$check: pass"$$'\n'; passed=$$((passed + 1)); \
+	  else \
+	    summary+="$$check: fail"$$'\n'; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "== summary"; printf '%s' "$$summary"; \
+	echo "$(DESIGN) sign-off and own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+.PHONY: signoff-checks
 signoff: final views
-	signoff run signoff/$(DESIGN).toml
+	$(call signoff_and_checks,run)
+
+signoff-checks:
+	$(call signoff_and_checks,skip)
 
 # own checks beside sign-off
 include tools/checks.mk
@@ -151,20 +208,22 @@ test-check-clocks: $(TECH_FILES)
 	@grep -q 'FAIL the trees stand' $(RESULTS)/checks/clock_case/report.log
 	@echo "clock_report fails on tests/cases/clock_offset.def as expected"
 
-# layer capacitance against extraction
-check-layer-rc: checks/layer_rc.py $(TECH_FILES) $(if $(ROUTED_LAYOUT),$(ROUTED_SPEF))
+# layer capacitance of the estimate on global routes against extraction
+ESTIMATE_SPEF ?= $(RESULTS)/route/estimate_slow.spef
+
+check-layer-rc: checks/layer_rc.py $(if $(ROUTED_LAYOUT),$(ROUTED_SPEF))
 	@test -n "$(ROUTED_LAYOUT)" || { echo "check-layer-rc: no routed layout in $(RESULTS)"; exit 1; }
-	python3 checks/layer_rc.py $(ROUTED_LAYOUT) $(ROUTED_SPEF) --layer-rc $(TECH_DIR)/layer_rc.tcl
+	python3 checks/layer_rc.py $(ROUTED_LAYOUT) $(ROUTED_SPEF) --estimate $(ESTIMATE_SPEF)
 
 test-check-layer-rc:
 	@mkdir -p $(RESULTS)/checks/layer_rc
 	@if python3 checks/layer_rc.py tests/cases/layer_rc_low.def tests/cases/layer_rc_low.spef \
-	    --layer-rc tests/cases/layer_rc_table.tcl > $(RESULTS)/checks/layer_rc/case.log 2>&1; then \
-	  echo "layer_rc passed wires that the table overestimates by a fifth"; exit 1; \
+	    --estimate tests/cases/layer_rc_low_estimate.spef > $(RESULTS)/checks/layer_rc/case.log 2>&1; then \
+	  echo "layer_rc passed an estimate that reads a fifth low"; exit 1; \
 	fi
 	@grep -q 'FAIL met2: median error' $(RESULTS)/checks/layer_rc/case.log
 	@grep -q 'FAIL 50.0% of nets within 15%' $(RESULTS)/checks/layer_rc/case.log
-	@echo "layer_rc fails on tests/cases/layer_rc_low.def as expected"
+	@echo "layer_rc fails on tests/cases/layer_rc_low_estimate.spef as expected"
 
 # stage slack against the routed block's
 check-stage-margins: checks/stage_margins.py

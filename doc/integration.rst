@@ -3,58 +3,96 @@ Integration
 
 The compounder is delivered as a hardened sky130hd block with one supply net and one ground net, two clocks, two
 resets, three data ports and nine scan chains. Its function is specified in *Interface* and its floorplan in
-*Specification*. This document gives what the chip must provide at the block's boundary.
+*Specification*. This document gives what the chip must provide at the block's boundary and where each hand-off
+item is. Figures of the routed block come from the block's LEF and the views in ``build/views``, built from the
+layout that sign-off run signoff-3 (commit ``7edb5cd``) judged.
+
+Outline and pins
+----------------
+
+The block is 3,309.225 x 2,206.15 um, origin at its lower left corner. Every pin is a shape at the outline. The
+exact position of each pin is in the LEF, ``build/views/compounder.lef``. The signal pins were placed by the flow,
+so the bits of a bus are not in index order along an edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+     - layer
+     - span along the edge (um)
+     - pitch (um)
+   * - west
+     - ``src_valid``, ``src_ready``, ``src_data[63:0]``
+     - 66
+     - met3
+     - y 1,450.1 to 1,538.5
+     - 1.36
+   * - east
+     - ``vox_valid``, ``vox_ready``, ``vox_data[63:0]``
+     - 66
+     - met3
+     - y 907.5 to 1,285.5
+     - 1.36 at least
+   * - north
+     - ``axi_clk``, ``axi_rst_n`` and the AXI4-Lite channels ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``,
+       ``s_axil_ar*``, ``s_axil_r*``
+     - 108
+     - met2
+     - x 2,993.9 to 3,086.8 (102 pins) and 3,292.0 to 3,296.6 (6 pins)
+     - 0.92
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 22
+     - met2
+     - x 1,507.2 to 1,546.8
+     - 0.92 at least
+   * - west and east
+     - ``VPWR``, ``VGND``: the met5 strap ends, 80 of each net on each edge
+     - 320
+     - met5
+     - ``VPWR`` y 24.48 to 2,173.28, ``VGND`` y 38.08 to 2,186.88
+     - 27.2 for each net
 
 Ports
 -----
 
-The external delays are those that the block's constraints assume in ``func`` at the slow corner. The chip's
-paths to and from these pins must fit in them. Every data port is timed with a ``sky130_fd_sc_hd__buf_4``
-driver and a 20 fF load, and the clocks with ``sky130_fd_sc_hd__clkbuf_8``.
+The external delays are those that the block's constraints assume. The chip's paths to and from these pins must
+fit in them. Every data port is timed with a ``sky130_fd_sc_hd__buf_4`` driver and a 20 fF load, and the clocks
+with ``sky130_fd_sc_hd__clkbuf_8``.
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - signals
-     - edge
      - clock
-     - external delay, in and out
-   * - core clock and reset
-     - ``clk``, ``rst_n``
-     - south, centre
-     -
-     -
-   * - scan
-     - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
-     - south, centre
-     - ``clk`` (chains 0 to 7), ``axi_clk`` (chain 8)
-     - 40% of the period
-   * - source
-     - ``src_valid``, ``src_ready``, ``src_data[63:0]``
-     - west
+     - external delay in and out, ``func``
+     - external delay in and out, ``shift``, of the clock's period
+   * - source (``src_``)
      - ``clk``
      - 8.1 ns
-   * - voxel
-     - ``vox_valid``, ``vox_ready``, ``vox_data[63:0]``
-     - east
+     - 40%
+   * - voxel (``vox_``)
      - ``clk``
      - 5.6 ns
-   * - AXI4-Lite
-     - ``axi_clk``, ``axi_rst_n``, ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*``, ``s_axil_r*``
-     - north, east end
+     - 40%
+   * - AXI4-Lite (``s_axil_``)
      - ``axi_clk``
      - 12.5 ns
-   * - supply
-     - met5 strap ends
-     - west and east
-     -
-     -
+     - 40%
+   * - scan (``scan_in``, ``scan_out``)
+     - ``clk`` for chains 0 to 7, ``axi_clk`` for chain 8
+     - 40% of the clock's period
+     - 40%
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - held at 0
+     - held at 1
 
-In ``shift`` every data and scan port has 40% of the 40 ns period in and out. ``src_ready``, ``vox_valid`` and
-every ``s_axil_`` output come straight from registers at the pins. The source
-port carries no start marker, so the frame-memory controller and the block stay in step only through the order
-of the footprints.
+``src_ready``, ``vox_valid`` and every ``s_axil_`` output come straight from registers at the pins. The source
+port carries no start marker, so the frame-memory controller and the block stay in step only through the order of
+the footprints.
 
 Clocks
 ------
@@ -62,109 +100,217 @@ Clocks
 .. list-table::
    :header-rows: 1
 
-   * - clock
+   * - clock (SDC name)
+     - pin
      - ``func``
      - ``shift``
-     - source and phase
-   * - ``clk``
+     - source
+   * - ``core_clk``
+     - ``clk``
      - 80 MHz
      - 25 MHz
      - chip clock
    * - ``axi_clk``
+     - ``axi_clk``
      - 40 MHz
      - 25 MHz
-     - ``clk`` divided by two outside the block. Its rising edges coincide with every other rising edge of ``clk``
-       at the block's pins.
+     - ``clk`` divided by two outside the block, rising edges aligned with every other rising edge of ``clk``
 
-The block has no synchronizer between the two clocks and times every path between them in one core period. It
-allows the ``clk`` and ``axi_clk`` pins to differ by at most 100 ps in arrival. Integration must hold this at chip
-level, from the divider to both pins, at every corner. Both clocks must run while either reset is low.
+The block has no synchronizer between the two clocks and times every path between them in one core period. The
+``clk`` and ``axi_clk`` pins may differ by at most 100 ps in arrival. Integration must hold this at chip level,
+from the divider to both pins, at every corner. Both clocks must run while either reset is low.
+
+The Liberty views carry the block's insertion delay from each clock pin to its registers as minimum and maximum
+clock-tree paths. The table gives them at a 0.1 ns input slew. The spread of ``clk`` is the skew of the core tree
+across the block. The two trees' offset at the crossing registers is an open item of the block (see *README*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, min to max (ns)
+     - ``axi_clk``, min to max (ns)
+   * - ss_100C_1v60
+     - 4.380 to 4.925
+     - 4.596 to 4.609
+   * - tt_025C_1v80
+     - 2.444 to 2.731
+     - 2.506 to 2.514
+   * - ff_n40C_1v95
+     - 1.651 to 1.835
+     - 1.666 to 1.671
 
 Resets
 ------
 
-Both resets are active low and may be asserted and released at any time. Inside the block both edges of each
-reset are synchronized to its own clock.
+Both resets are active low and may be asserted and released at any time. Their behaviour is specified in
+*Interface*, section Resets.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
+     - domain
      - minimum low time
-     - effect
    * - ``rst_n``
+     - core, ``clk``
      - 16 ``clk`` cycles
-     - clears the sequencer, loader, pipelines, output FIFO, control and status registers and the angle table.
-       ``src_ready`` and ``vox_valid`` are low from the eighth ``clk`` edge after ``rst_n`` falls at the latest,
-       until at most 8 ``clk`` cycles after it rises. Open AXI transactions end with SLVERR, and the slave accepts
-       no address until the core is out of reset. Voxel beats not yet taken are lost.
    * - ``axi_rst_n``
+     - AXI4-Lite slave, ``axi_clk``
      - 16 ``axi_clk`` cycles
-     - clears the AXI4-Lite slave's handshake state. A transaction in flight is lost without a response. The
-       angle table, the control registers and a running frame are not affected.
 
-A core reset restarts the source stream. The block drops ``src_ready`` for the whole reset, cancels the beat that
-was pending and afterwards expects the first beat of the first footprint of the next frame that software starts.
-The chip must therefore reset the frame-memory controller's stream with ``rst_n``, or tell the controller of the
-reset. The render block must restart its frame after a core reset.
+A core reset restarts the source stream: the block cancels the pending beat and afterwards expects the first beat
+of the first footprint of the next frame that software starts. The chip must therefore reset the frame-memory
+controller's stream with ``rst_n``, or tell the controller of the reset. The render block must restart its frame
+after a core reset, since voxel beats not yet taken are lost.
 
 Scan
 ----
 
-The block is full scan with nine chains. Chains 0 to 7 shift on ``clk`` and chain 8 on ``axi_clk``. The chain
-lengths are set when the chains are stitched and are listed with the hand-off netlist.
+The block is full scan. Every flip-flop is on a chain except the first stage of the two reset synchronizers.
+The chains are stitched in the routed netlist. Their lengths, as the scan shift check (``make check-scan-shift``)
+counts them on the routed netlist:
 
 .. list-table::
    :header-rows: 1
 
-   * - signal
-     - functional operation
-     - scan shift
-   * - ``test_mode``
-     - 0
-     - 1, for the whole scan test
-   * - ``scan_en``
-     - 0
-     - 1 while shifting, 0 for capture
-   * - ``scan_in[8:0]``, ``scan_out[8:0]``
-     - ignored
-     - 25 MHz, 40% of the period in and out
+   * - chains
+     - clock
+     - flops in each
+   * - 0
+     - ``clk``
+     - 870
+   * - 1 to 7
+     - ``clk``
+     - 871
+   * - 8
+     - ``axi_clk``
+     - 147
 
-With ``test_mode`` at 1 each domain takes its reset straight from its port, so the chip must hold ``rst_n`` and
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - SDC
+   * - functional operation
+     - 0
+     - 0
+     - ``func``
+   * - scan shift
+     - 1
+     - 1
+     - ``shift``
+   * - scan capture
+     - 1
+     - 0
+     - none
+
+With ``test_mode`` at 1 each domain takes its reset straight from its pin, so the chip must hold ``rst_n`` and
 ``axi_rst_n`` high while shifting. The SRAMs are deselected in ``test_mode`` and are not tested by the chains.
 ``scan_en`` fans out to every scan flop and is buffered inside the block.
 
 Power
 -----
 
-The block's supply and ground pins are the ends of its met5 straps on the west and east edges, one strap of each
-net every 27.2 um along each edge. The chip must feed the grid there, on both edges, because the block's static
-drop is checked with the grid fed at those ends only. The block draws about 117 mW at 80 MHz from 1.8 V, about
-65 mA. This figure is an estimate, since the SRAM's share rests on its typical-only Liberty.
+The block's supply and ground pins are the west and east ends of its met5 straps (table Outline and pins). The
+straps run east to west across the whole block, 1.6 um wide. The chip grid must meet every strap end on both
+edges with met5 at the same height and width, because the block's static drop was analysed with the supply ideal
+at all 160 strap ends of each net. The block draws 127.7 mW on the test workload at 80 MHz (typical corner), about
+71 mA from 1.8 V.
 
-The block's static IR-drop limit of 3% per rail is its own share. Drops add across the levels of a hierarchy, so the
-chip's grid from its pads to these strap ends must keep the sum of its own drop and the block's within the chip's
-budget.
-
-Hand-off views
---------------
-
-Every view is built by make from a clean checkout of the block's repository. None is committed.
+The specification allows a static drop of 3% of 1.8 V, 54 mV, on each rail. Drops add from the pads through the
+chip grid and the block's grid to the cells, so the chip grid from its pads to the strap ends may use only what
+the block leaves. The block's drop is from sign-off run signoff-3, commit ``7edb5cd``.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - rail
+     - budget
+     - the block's worst drop
+     - left for the chip grid
+   * - ``VPWR``
+     - 54 mV (3%)
+     - 6.46 mV (0.36%), at SRAM ``u_src_bank2``
+     - 47.5 mV (2.64%)
+   * - ``VGND``
+     - 54 mV (3%)
+     - 6.37 mV (0.35%), at SRAM ``u_src_bank6``
+     - 47.6 mV (2.65%)
+
+The power and the drop are estimates: the SRAMs' share rests on their typical-only Liberty, with 4 mW added for
+each SRAM.
+
+Routing and keep-outs
+---------------------
+
+The block routes its signals on met1 to met4, its clock trees mostly on met3 and met4, and uses met5 for the
+power straps only. The LEF obstructs the whole outline on li1, met1 to met5, nwell and pwell, so the chip routes
+nothing over the block, on any layer, and its own met4 and met5 straps stop at the outline. The chip reaches each
+signal pin from outside the outline on the pin's layer, met3 on the west and east edges and met2 on the north and
+south edges, and its met5 meets the strap ends as above.
+
+Hand-off views
+--------------
+
+Every view is built by ``make final views`` from a clean checkout of the block's repository. None is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - file
      - contents
+     - read by
    * - GDS
+     - ``build/final/compounder.gds``
      - the routed block with the macros merged and pin shapes on the pin datatype
+     - the chip's stream merge
    * - LEF
-     - the abstract: size, pins with their layers and edges, met5 supply strap ends, obstructions
-   * - Liberty
-     - timing views of the block in ``func`` at the slow and fast corners
+     - ``build/views/compounder.lef``
+     - the abstract: size, pins with their layers, met5 strap ends, obstructions
+     - ``read_lef``, after the technology LEF
+   * - Liberty, one for each corner
+     - ``build/views/compounder_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``, ``_ff_n40C_1v95.lib``
+     - timing model of the block in ``func``
+     - ``read_liberty``
    * - netlist
-     - the routed gate-level Verilog with stitched scan chains
-   * - SPEF
-     - parasitics extracted from the routed block, one for each corner
-   * - SDC
-     - the block's constraints for ``func`` and ``shift``
+     - ``build/views/compounder.v``
+     - the routed gate-level Verilog with stitched scan chains, without fill cells
+     - ``read_verilog``, ``link_design compounder``
+   * - SPEF, one for each corner
+     - ``build/views/compounder_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``, ``_ff_n40C_1v95.spef``
+     - parasitics of the routed block, with the kit's max, nom and min rules and cut resistances
+     - ``read_spef``, with ``-path`` and the block's instance at chip level
+   * - SDC, one for each mode
+     - ``build/views/compounder_func.sdc``, ``compounder_shift.sdc``
+     - the block's constraints as ``flow/compounder.sdc`` selects them by ``SIGNOFF_MODE``, written out on the
+       slow corner's extraction. Port delays refer to a register clock pin inside the block.
+     - ``read_sdc``, on the block's netlist
+   * - cell lists
+     - ``build/views/dont_use.txt``, ``clock_cells.txt``, ``hold_cells.txt``, ``antenna_cells.txt``
+     - one cell a line: the cells barred from signal logic, and the clock, hold and antenna cells that only their
+       own step uses
+     - ``set_dont_use``, ``unset_dont_use``
+   * - layer RC
+     - ``build/views/layer_rc.tcl``, ``layer_rc_corners.tcl``, ``cut_resistance.tcl``
+     - the flow's wire RC per layer and via before routing, at the slow corner alone and at the slow and fast
+       corners, and the kit's cut resistances that extraction takes
+     - ``source`` in an OpenROAD session, ``cut_resistance.tcl`` after the technology is read
+   * - stage margins
+     - ``flow/settings/place.tcl``, ``clock.tcl``, ``route.tcl``, ``repair.tcl``
+     - the setup margin of each stage's repair and report, and the repair's hold margin
+     - the flow's stage scripts
+
+The cell lists and layer RC are copies of what ``flow/tech/setup.py`` wrote to ``build/tech`` for the flow. The
+correlation of the layer RC and of the stage margins with sign-off's extraction, which the project's own checks
+``check-layer-rc`` and ``check-stage-margins`` hold, is recorded in ``runs/correlation-2``.
+
+Each Liberty view was written in one session of its corner from the routed block, with the constraints of
+``func`` less their ``set_driving_cell`` lines (``build/views/compounder_views.sdc``), because a timing view counts
+the driving cell of each port into its arcs. Its parasitics were extracted in the same session with that corner's
+rules, ss_100C_1v60 with max, tt_025C_1v80 with nom and ff_n40C_1v95 with min, and are the SPEF of that corner.
+The SRAM has only a typical view (tt, 1.8 V, 25 C), which every corner's session reads. Every path through an SRAM
+therefore rests on that view, and those arcs are estimates at every corner.

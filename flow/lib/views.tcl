@@ -7,29 +7,40 @@ set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir
 set_thread_count $thread_count
 
-# one corner a session, so that each view holds its own delays
+# one corner or mode a session, so that each view holds its own delays or constraints
 set view $::env(VIEW)
 if {$view eq "abstract"} {
   set library $slow_lib
+} elseif {$view in $view_modes} {
+  if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) ne $view} {
+    error "views: the constraints of $view need SIGNOFF_MODE=$view"
+  }
+  set library $cell_dir/lib/sky130_fd_sc_hd__$view_mode_corner.lib
 } elseif {[dict exists $view_rules $view]} {
   set library $cell_dir/lib/sky130_fd_sc_hd__$view.lib
 } else {
-  error "views: no corner $view"
+  error "views: no corner or mode $view"
 }
 read_liberty $library
 read_liberty $tech_dir/$tech_sram_lib
 read_db $::env(START_DB)
 set ::clock_tree_built 1
+if {$view in $view_modes} {
+  # the port delays count from the mean clock arrival on the slow corner's extraction
+  read_spef $stage_dir/${design}_$view_mode_corner.spef
+}
 read_sdc $::env(SDC)
 
 if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
   write_verilog -remove_cells $fill_cells $stage_dir/$design.v
-  write_sdc $stage_dir/$design.sdc
+} elseif {$view in $view_modes} {
+  write_sdc $stage_dir/${design}_$view.sdc
 } else {
-  source $tech_dir/cut_resistance.tcl
-  extract_parasitics -ext_model_file [format $extraction_rules [dict get $view_rules $view]]
-  write_spef $stage_dir/${design}_$view.spef
+  source $flow_dir/lib/extraction.tcl
+  write_def $stage_dir/${design}_$view.def
+  extract_routed $stage_dir/${design}_$view.def [list [dict get $view_rules $view] $stage_dir/${design}_$view.spef]
+  file delete $stage_dir/${design}_$view.def
   read_spef $stage_dir/${design}_$view.spef
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
