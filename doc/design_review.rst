@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by people who had no part in it and who had only the requirements and
-the plan to read. They worked concrete cases through it step by step, recomputed its budgets and reported only
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and
+the plan. They worked concrete cases through it step by step, recomputed its budgets and reported only
 faults that they could show with a failing case. R1 to R11 are those faults. A second review of the plan, also by
 reading alone, found C1 to C6. Every fix below is part of the design as specified, and a later change to
 the architecture gets the same review.
