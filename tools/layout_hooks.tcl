@@ -7,9 +7,10 @@ proc route_globally {report} {
 set clock_max_skew 0.15
 
 proc build_clock_trees {buffers root} {
-  global clock_max_skew clock_sink_cluster_size clock_sink_cluster_diameter
+  global clock_max_skew clock_sink_cluster_size clock_sink_cluster_diameter clock_sink_max_slew
   clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $clock_max_skew \
-    -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter
+    -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter \
+    -max_sink_slew $clock_sink_max_slew
 }
 
 proc report_congestion {report} {
