@@ -100,7 +100,8 @@ $(RESULTS)/final/$(DESIGN).png: $(RESULTS)/final/$(DESIGN).gds flow/lib/gds.py
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 VIEW_TECH := dont_use.txt clock_cells.txt hold_cells.txt antenna_cells.txt layer_rc.tcl layer_rc_corners.tcl \
-  cut_resistance.tcl
+  cut_resistance.tcl sky130_fd_sc_hd.lef sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+  sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
 views: $(RESULTS)/final/$(DESIGN).gds $(RESULTS)/views/$(DESIGN).lef $(RESULTS)/views/$(DESIGN).v \
   $(patsubst %,$(RESULTS)/views/$(DESIGN)_%.lib,$(VIEW_CORNERS)) \
@@ -128,6 +129,9 @@ $(addprefix $(RESULTS)/views/,$(VIEW_TECH)): $(RESULTS)/views/%: $(TECH_DIR)/lay
 # Every step runs whatever the others gave; the target fails if any failed. 'make signoff-checks' runs the own
 # checks alone on the last sign-off run's results.
 SIGNOFF_CHECKS := check-scan-shift check-xprop check-clocks check-layer-rc check-stage-margins
+# The run renews runs/signoff.csv, the figures that sign-off's record check holds later runs to, for committing
+# with the run's record.
+SIGNOFF_ARGS ?= --record
 SIGNOFF_LOG = $(RESULTS)/signoff/$(DESIGN).log
 SIGNOFF_SPEF = $(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
 # through a variable, so that 'make -n signoff' runs no check and no sign-off
@@ -137,7 +141,7 @@ CHECK_MAKE = $(MAKE) --no-print-directory ROUTED_SPEF=$(SIGNOFF_SPEF) CLOCK_SPEF
 define signoff_and_checks
 	@mkdir -p $(RESULTS)/signoff; summary=""; failed=0; passed=0; \
 	if [ "$(1)" = run ]; then \
-	  signoff run signoff/$(DESIGN).toml 2>&1 | tee $(SIGNOFF_LOG); status=$${PIPESTATUS[0]}; \
+	  signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); status=$${PIPESTATUS[0]}; \
 	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -1); \
 	  if [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS "* ]]; then \
 	    summary+="signoff: pass ($$verdict)"$$'\n'; passed=$$((passed + 1)); \

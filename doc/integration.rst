@@ -296,21 +296,26 @@ Every view is built by ``make final views`` from a clean checkout of the block's
      - ``set_dont_use``, ``unset_dont_use``
    * - layer RC
      - ``build/views/layer_rc.tcl``, ``layer_rc_corners.tcl``, ``cut_resistance.tcl``
-     - the flow's wire RC per layer and via before routing, at the slow corner alone and at the slow and fast
-       corners, and the kit's cut resistances that extraction takes
+     - the wire RC per layer and via at the slow corner alone and at the slow and fast corners, and the kit's cut
+       resistances that extraction takes. The flow's estimates before routing foretell extraction from the kit's
+       max rules (``rules.openrcx.sky130A.max.calibre``) where the router can, and use these tables otherwise.
      - ``source`` in an OpenROAD session, ``cut_resistance.tcl`` after the technology is read
    * - stage margins
      - ``flow/settings/place.tcl``, ``clock.tcl``, ``route.tcl``, ``repair.tcl``
      - the setup margin of each stage's repair and report, and the repair's hold margin
      - the flow's stage scripts
 
-The cell lists and layer RC are copies of what ``flow/tech/setup.py`` wrote to ``build/tech`` for the flow. The
-correlation of the layer RC and of the stage margins with sign-off's extraction, which the project's own checks
-``check-layer-rc`` and ``check-stage-margins`` hold, is recorded in ``runs/correlation-2``.
+The cell lists and layer RC are copies of what ``flow/tech/setup.py`` wrote to ``build/tech`` for the flow, as
+are the run-time copies of the cell LEF (no gate area on the diode) and of the SRAM's LEF and Liberty (input
+slew limit of 0.15 ns, see *Specification*, Memories), which the netlist needs for timing. The
+correlation of the estimates before routing and of the stage margins with sign-off's extraction, which the
+project's own checks ``check-layer-rc`` and ``check-stage-margins`` hold, is recorded in the run records
+correlation-2 and correlation-3, and their figures on the released layout in release-1.0.
 
 Each Liberty view was written in one session of its corner from the routed block, with the constraints of
 ``func`` less their ``set_driving_cell`` lines (``build/views/compounder_views.sdc``), because a timing view counts
-the driving cell of each port into its arcs. Its parasitics were extracted in the same session with that corner's
-rules, ss_100C_1v60 with max, tt_025C_1v80 with nom and ff_n40C_1v95 with min, and are the SPEF of that corner.
+the driving cell of each port into its arcs. Its parasitics are the SPEF of that corner, extracted by sign-off's
+extractor from the routed DEF with that corner's rules, ss_100C_1v60 with max, tt_025C_1v80 with nom and
+ff_n40C_1v95 with min.
 The SRAM has only a typical view (tt, 1.8 V, 25 C), which every corner's session reads. Every path through an SRAM
 therefore rests on that view, and those arcs are estimates at every corner.

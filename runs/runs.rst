@@ -100,3 +100,33 @@ the figures of run signoff-3, written by sign-off's record option.
      - 0
      - 0.476
      - signoff-2
+   * - correlation-3
+     - uncommitted over ``1a42b16``
+     - routed, flow only
+     - +1.326
+     - 0
+     - +0.129
+     - 0 on the tracks
+     - 0
+     - not recorded
+     - correlation-3
+   * - closure-1
+     - ``0567f33``
+     - routed, sign-off timing
+     - +1.403
+     - 0
+     - +0.111
+     - 0 on the tracks
+     - 0
+     - not recorded
+     - closure-1
+   * - closure-2
+     - ``0567f33`` and the tree's slew bound
+     - routed, sign-off timing
+     - +1.435
+     - 0
+     - +0.119
+     - 0 on the tracks
+     - 0
+     - not recorded
+     - closure-1
