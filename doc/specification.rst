@@ -223,8 +223,15 @@ Clocks, resets and modes
 of ``clk``. The SDC creates both clocks at their ports with edges at 0, and the sign-off configuration declares
 them related. There is no synchronizer between the domains. Every path between them is register to register and
 timed in one core period. The two pins may differ by at most 100 ps in arrival, and the constraints add this to
-the uncertainty between the clocks (0.05 + 0.1 and 0.375 + 0.1 ns). The two trees are balanced against each other
-at the crossing.
+the uncertainty between the clocks (0.05 + 0.1 and 0.375 + 0.1 ns).
+
+The two trees are balanced against each other at the crossing, so that the pins' own offset is the only one that
+paths between the clocks see. The core tree is built from the south-centre pin with leaf clusters of up to 40
+registers within 120 um and a register slew of at most 0.22 ns at ss. The AXI tree is small and early, so a chain of
+``clkbuf_2`` delay buffers at its root brings the mean clock arrival of its crossing registers to that of the core
+crossing registers. The tree step sets the chain's length on placement estimates. The ECO stage measures the two
+means at ss on extracted wires in every round, removes or adds buffers while they stand more than 0.05 ns apart,
+and then trims the first buffer's size. The clock report holds them within 0.1 ns, the pins' own limit.
 
 Every ``s_axil_`` input and output is registered on ``axi_clk`` at the north pins, so the AXI port budget holds
 and only register-to-register paths cross between the clocks.
