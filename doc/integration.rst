@@ -5,7 +5,7 @@ The compounder is delivered as a hardened sky130hd block with one supply net and
 resets, three data ports and nine scan chains. Its function is specified in *Interface* and its floorplan in
 *Specification*. This document gives what the chip must provide at the block's boundary and where each hand-off
 item is. Figures of the routed block come from the block's LEF and the views in ``build/views``, built from the
-layout that sign-off run signoff-3 (commit ``7edb5cd``) judged.
+layout of run closure-2 (the flow of commit ``2e6f844``), which a whole sign-off run judged.
 
 Outline and pins
 ----------------
@@ -122,7 +122,7 @@ from the divider to both pins, at every corner. Both clocks must run while eithe
 
 The Liberty views carry the block's insertion delay from each clock pin to its registers as minimum and maximum
 clock-tree paths. The table gives them at a 0.1 ns input slew. The spread of ``clk`` is the skew of the core tree
-across the block. The two trees' offset at the crossing registers is an open item of the block (see *README*).
+across the block. The two trees stand 0.017 ns apart at the crossing registers at ss (clock report).
 
 .. list-table::
    :header-rows: 1
@@ -131,14 +131,14 @@ across the block. The two trees' offset at the crossing registers is an open ite
      - ``clk``, min to max (ns)
      - ``axi_clk``, min to max (ns)
    * - ss_100C_1v60
-     - 4.380 to 4.925
-     - 4.596 to 4.609
+     - 3.352 to 3.669
+     - 3.678 to 3.683
    * - tt_025C_1v80
-     - 2.444 to 2.731
-     - 2.506 to 2.514
+     - 1.876 to 2.057
+     - 2.003 to 2.007
    * - ff_n40C_1v95
-     - 1.651 to 1.835
-     - 1.666 to 1.671
+     - 1.241 to 1.375
+     - 1.335 to 1.339
 
 Resets
 ------
@@ -217,12 +217,12 @@ Power
 The block's supply and ground pins are the west and east ends of its met5 straps (table Outline and pins). The
 straps run east to west across the whole block, 1.6 um wide. The chip grid must meet every strap end on both
 edges with met5 at the same height and width, because the block's static drop was analysed with the supply ideal
-at all 160 strap ends of each net. The block draws 127.7 mW on the test workload at 80 MHz (typical corner), about
-71 mA from 1.8 V.
+at all 160 strap ends of each net. The block draws 126.7 mW on the test workload at 80 MHz (typical corner), about
+70 mA from 1.8 V.
 
 The specification allows a static drop of 3% of 1.8 V, 54 mV, on each rail. Drops add from the pads through the
 chip grid and the block's grid to the cells, so the chip grid from its pads to the strap ends may use only what
-the block leaves. The block's drop is from sign-off run signoff-3, commit ``7edb5cd``.
+the block leaves. The block's drop is from sign-off's whole run on the layout of closure-2.
 
 .. list-table::
    :header-rows: 1
@@ -233,11 +233,11 @@ the block leaves. The block's drop is from sign-off run signoff-3, commit ``7edb
      - left for the chip grid
    * - ``VPWR``
      - 54 mV (3%)
-     - 6.46 mV (0.36%), at SRAM ``u_src_bank2``
+     - 6.45 mV (0.36%), at SRAM ``u_src_bank2``
      - 47.5 mV (2.64%)
    * - ``VGND``
      - 54 mV (3%)
-     - 6.37 mV (0.35%), at SRAM ``u_src_bank6``
+     - 6.38 mV (0.35%), at SRAM ``u_src_bank6``
      - 47.6 mV (2.65%)
 
 The power and the drop are estimates: the SRAMs' share rests on their typical-only Liberty, with 4 mW added for
