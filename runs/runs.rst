@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design. Setup is the worst slack at 
 (ss_100C_1v60) in the functional mode and hold the worst at the fast corner (ff_n40C_1v95). A record of
 each run that decided something stands beside this table. Overflow is counted against the routing tracks;
 global routing also keeps a reserve by layer adjustments, which some tiles exceed. ``runs/signoff.csv`` holds
-the figures of run signoff-3, written by sign-off's record option.
+the figures of run release-1.0, written by sign-off's record option.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +130,13 @@ the figures of run signoff-3, written by sign-off's record option.
      - 0
      - not recorded
      - closure-1
+   * - release-1.0
+     - ``794de4b``
+     - make signoff from a clean checkout, SIGNOFF PASS, one own check failing
+     - +1.416
+     - 0
+     - +0.127
+     - 0 on the tracks
+     - 0
+     - 0.463
+     - release-1.0
