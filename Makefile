@@ -214,10 +214,11 @@ test-check-clocks: $(TECH_FILES)
 
 # layer capacitance of the estimate on global routes against extraction
 ESTIMATE_SPEF ?= $(RESULTS)/route/estimate_slow.spef
+ESTIMATE_GUIDES ?= $(RESULTS)/route/estimate.guide
 
 check-layer-rc: checks/layer_rc.py $(if $(ROUTED_LAYOUT),$(ROUTED_SPEF))
 	@test -n "$(ROUTED_LAYOUT)" || { echo "check-layer-rc: no routed layout in $(RESULTS)"; exit 1; }
-	python3 checks/layer_rc.py $(ROUTED_LAYOUT) $(ROUTED_SPEF) --estimate $(ESTIMATE_SPEF)
+	python3 checks/layer_rc.py $(ROUTED_LAYOUT) $(ROUTED_SPEF) --estimate $(ESTIMATE_SPEF) --guides $(ESTIMATE_GUIDES)
 
 test-check-layer-rc:
 	@mkdir -p $(RESULTS)/checks/layer_rc

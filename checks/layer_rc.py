@@ -5,7 +5,7 @@ import re
 import statistics
 import subprocess
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -38,8 +38,8 @@ def canonical(name):
     return name.replace("\\", "")
 
 
-def read_def(path):
-    # routed length per layer of each signal net, in um
+def read_def(path, segments=None):
+    # routed length per layer of each signal net, in um, and optionally its wire segments
     text = path.read_text()
     units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
     section = re.search(r"^NETS\s+\d+\s*;(.*?)^END\s+NETS", text, re.M | re.S)
@@ -76,6 +76,9 @@ def read_def(path):
                     point = (previous[0] if values[0] == "*" else float(values[0]),
                              previous[1] if values[1] == "*" else float(values[1]))
                     lengths[layer] += (abs(point[0] - previous[0]) + abs(point[1] - previous[1])) / scale
+                    if segments is not None and point != previous:
+                        segments[name].append((layer, previous[0] / scale, previous[1] / scale,
+                                               point[0] / scale, point[1] / scale))
                 previous = point
                 index = closing + 1
                 continue
@@ -120,6 +123,60 @@ def read_spef(path):
     return totals
 
 
+def read_guides(path):
+    # global-route length per layer of each net, in um, from the route guides
+    boxes = defaultdict(list)
+    name = None
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if len(words) == 1 and words[0] not in ("(", ")"):
+            name = canonical(words[0])
+        elif len(words) == 5 and name:
+            boxes[name].append((words[4], *map(int, words[:4])))
+    if not boxes:
+        fail(f"{path} holds no route guides")
+    sizes = Counter(min(x1 - x0, y1 - y0) for pieces in boxes.values() for _, x0, y0, x1, y1 in pieces)
+    gcell = sizes.most_common(1)[0][0]
+    horizontal = {"li1": False, "met1": True, "met2": False, "met3": True, "met4": False, "met5": True}
+    units = 1000.0
+    lengths = {}
+    for name, pieces in boxes.items():
+        per_layer = defaultdict(float)
+        for layer, x0, y0, x1, y1 in pieces:
+            if layer == "li1":
+                continue
+            span = (x1 - x0) if horizontal.get(layer, True) else (y1 - y0)
+            per_layer[layer] += max(span - gcell, 0) / units
+        lengths[name] = dict(per_layer)
+    return lengths
+
+
+def densities(rows, segments):
+    # other nets' wire per um2 along each net on its own layers, in 10 um bins of the routed layout
+    bin_um = 10.0
+    total = defaultdict(float)
+    pieces = {}
+    for name, parts in segments.items():
+        own = defaultdict(float)
+        for layer, x0, y0, x1, y1 in parts:
+            length = abs(x1 - x0) + abs(y1 - y0)
+            steps = max(int(length // bin_um), 1)
+            for step in range(steps):
+                fraction = (step + 0.5) / steps
+                key = (layer, int((x0 + (x1 - x0) * fraction) // bin_um), int((y0 + (y1 - y0) * fraction) // bin_um))
+                own[key] += length / steps
+        pieces[name] = own
+        for key, length in own.items():
+            total[key] += length
+    result = {}
+    for name, *_ in rows:
+        own = pieces.get(name, {})
+        length = sum(own.values())
+        if length > 0:
+            result[name] = sum(value * (total[key] - value) for key, value in own.items()) / length / bin_um ** 2
+    return result
+
+
 def extract(def_file, corner, spef):
     work = spef.parent
     work.mkdir(parents=True, exist_ok=True)
@@ -138,11 +195,41 @@ def extract(def_file, corner, spef):
     return spef
 
 
+def share_within(errors):
+    if not errors:
+        return f"{0:>6} {'':>8} {'':>7}"
+    within = sum(abs(error) <= NET_LIMIT for error in errors) / len(errors)
+    return f"{len(errors):>6} {statistics.median(errors):>+8.1%} {within:>7.1%}"
+
+
+def report_agreement(rows, guides, density):
+    # for the record: whether the global route chose the routed main layer, and the error by wire density
+    print(f"{'layer':<6} {'nets':>6} {'same':>6}   {'same main layer':<22}   {'other main layer':<22}")
+    print(f"{'':<6} {'':>6} {'layer':>6}   {'nets':>6} {'median':>8} {'within':>7}   {'nets':>6} {'median':>8} {'within':>7}")
+    for layer in sorted({row[4] for row in rows}):
+        group = [row for row in rows if row[4] == layer]
+        agreeing, others = [], []
+        for name, _, estimate, actual, dominant in group:
+            lengths = guides.get(name, {})
+            chosen = max(lengths, key=lengths.get) if lengths and max(lengths.values()) > 0 else None
+            (agreeing if chosen == dominant else others).append(estimate / actual - 1.0)
+        print(f"{layer:<6} {len(group):>6} {len(agreeing) / len(group):>6.1%}   {share_within(agreeing)}   "
+              f"{share_within(others)}")
+    known = sorted((density[row[0]], row[2] / row[3] - 1.0) for row in rows if row[0] in density)
+    print(f"{'density um/um2':<14} {'nets':>6} {'median':>8} {'within':>7}")
+    classes = 5
+    for index in range(classes):
+        part = known[index * len(known) // classes:(index + 1) * len(known) // classes]
+        if part:
+            print(f"{part[0][0]:>5.2f}-{part[-1][0]:<8.2f} {share_within([error for _, error in part])}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="compare the flow's estimate before routing with extraction on routed nets")
     parser.add_argument("def_file", type=Path, help="routed DEF")
     parser.add_argument("spef", type=Path, help="SPEF extracted from the DEF")
     parser.add_argument("--estimate", type=Path, help="SPEF of the flow's estimate on the global routes")
+    parser.add_argument("--guides", type=Path, help="route guides of the estimate, for the layer agreement")
     parser.add_argument("--extract", metavar="CORNER",
                         help="only write the SPEF, extracted here with the kit's rules of CORNER (min, nom, max)")
     args = parser.parse_args()
@@ -155,11 +242,12 @@ def main():
         return
     if args.estimate is None:
         fail("no estimate given")
-    for path in (args.estimate, args.spef):
+    for path in (args.estimate, args.spef) + ((args.guides,) if args.guides else ()):
         if not path.is_file():
             fail(f"{path} does not exist")
 
-    nets, skipped = read_def(args.def_file)
+    segments = defaultdict(list) if args.guides else None
+    nets, skipped = read_def(args.def_file, segments)
     extracted = read_spef(args.spef)
     estimated = read_spef(args.estimate)
 
@@ -216,6 +304,9 @@ def main():
         within_part = sum(abs(error) <= NET_LIMIT for error in errors) / len(errors)
         print(f"{part[0][1]:>5.0f}-{part[-1][1]:<6.0f} {len(errors):>6} {statistics.median(errors):>+8.1%} "
               f"{within_part:>7.1%}")
+
+    if args.guides:
+        report_agreement(rows, read_guides(args.guides), densities(rows, segments))
 
     print(f"layer_rc: {len(rows)} signal nets of {MIN_LENGTH_UM:.0f} um or more; {missing} not in the extraction, "
           f"{unestimated} not in the estimate, {skipped} wire pieces after a via not counted in the lengths")

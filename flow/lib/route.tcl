@@ -6,6 +6,37 @@ source $flow_dir/lib/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# long nets off met1
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set pin [$bterm getBBox]
+    lappend xs [$pin xCenter]
+    lappend ys [$pin yCenter]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span >= $long_net_length * $dbu} {
+    lappend long_nets [$net getName]
+  }
+}
+keep_nets_on_layers $long_nets $long_net_layers
+puts "route: [llength $long_nets] nets of $long_net_length um or more kept to $long_net_layers"
+
 # global route
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -30,6 +61,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 # the estimate that the layer capacitance check compares with extraction after routing
 estimate_parasitics -global_routing -spef_file $stage_dir/estimate.spef
+write_guides $stage_dir/estimate.guide
 report_stage global_route_repaired $route_setup_margin
 
 # antennas

@@ -3,6 +3,11 @@ set route_bottom_layer met1
 set route_top_layer met4
 # global routing keeps room on the lower layers for pin access, which detailed routing needs beside the sram pins
 set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# Nets whose pins span 100 um or more keep off met1, so that their horizontal runs lie on met3 in both the
+# global and the detailed route. Detailed routing otherwise moved many of them from met3 down to met1, where
+# the estimate before routing reads them least well.
+set long_net_length 100.0
+set long_net_layers met2-met4
 set antenna_ratio_margin 20
 set antenna_rounds 4
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
