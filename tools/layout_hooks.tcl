@@ -24,3 +24,10 @@ proc estimate_from_rules {rules} {
   set_extraction_version e6c046fa
   set_extraction_rules_file -flow $rules
 }
+
+# Both routers and the repairs keep these nets to the given layers, except for the ways into their pins.
+proc keep_nets_on_layers {nets layers} {
+  if {$nets ne ""} {
+    set_net_routing -layers $layers [get_nets $nets]
+  }
+}
