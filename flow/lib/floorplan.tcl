@@ -127,6 +127,20 @@ tapcell -tapcell_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 
 # pins by port group
+proc port_order {names} {
+  set single {}
+  set bits {}
+  foreach name $names {
+    if {[regexp {^(.*)\[(\d+)\]$} $name -> bus index]} {
+      lappend bits [list $bus $index $name]
+    } else {
+      lappend single $name
+    }
+  }
+  set bits [lsort -index 0 [lsort -integer -index 1 $bits]]
+  return [concat [lsort $single] [lmap bit $bits {lindex $bit 2}]]
+}
+
 set east_of_top_row [expr {[lindex $columns 3] + $macro_width + $macro_halo}]
 set centre_gap_left [expr {[lindex $columns 1] + $macro_width + $macro_halo}]
 set centre_gap_right [expr {[lindex $columns 2] - $macro_halo}]
@@ -135,13 +149,15 @@ set band_top [expr {$top_y - $macro_halo}]
 set placed_ports {}
 foreach {group side patterns} $pin_groups {
   set names {}
-  foreach bterm [$block getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
+  foreach pattern $patterns {
+    set matched {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name] && $name ni $names} {
+        lappend matched $name
       }
     }
+    lappend names {*}[port_order $matched]
   }
   if {$names eq ""} {
     error "floorplan: the $group pin group matches no port"
@@ -154,6 +170,9 @@ foreach {group side patterns} $pin_groups {
     default { error "floorplan: no pin region for side $side" }
   }
   set_io_pin_constraint -pin_names $names -region $region
+  if {$group in $ordered_pin_groups} {
+    set_io_pin_constraint -pin_names $names -group -order
+  }
   lappend placed_ports {*}$names
 }
 foreach bterm [$block getBTerms] {

@@ -22,9 +22,13 @@ set pin_ver_layer met2
 set pin_groups {
   source west {src_*}
   voxel east {vox_*}
-  axi north_east {axi_clk axi_rst_n s_axil_*}
+  axi north_east {axi_* s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*}
   control south_centre {clk rst_n scan_en test_mode scan_in* scan_out*}
 }
+# These groups are placed in order, northwards on the west and east edges and eastwards on the north edge.
+# Ports follow the patterns in turn, and within a pattern the single-bit ports come first in name order,
+# then each bus from bit 0.
+set ordered_pin_groups {source voxel axi}
 
 # power grid
 set rail_layer met1
