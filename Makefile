@@ -61,6 +61,7 @@ test-check-floorplan:
 	fi
 	@grep -q 'orientation' $(RESULTS)/floorplan/breach.log
 	@grep -q 'pin side' $(RESULTS)/floorplan/breach.log
+	@grep -q 'pin order: vox_data\[1\] of the voxel group is not north of vox_data\[0\]' $(RESULTS)/floorplan/breach.log
 	@echo "check_floorplan fails on tests/cases/floorplan_breach.def as expected"
 
 ci-place: $(RESULTS)/place/checks.log check-floorplan test-check-floorplan

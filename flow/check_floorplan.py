@@ -278,9 +278,12 @@ def main():
         "north_east": lambda x, y: abs(y - die_top) < tolerance and x >= top_row_east - tolerance,
         "south_centre": lambda x, y: abs(y - die_bottom) < tolerance and centre[0] - tolerance <= x <= centre[1] + tolerance,
     }
+    ordered_groups = tcl.splitlist(settings["ordered_pin_groups"])
     for index in range(0, len(group_list), 3):
         group, side, patterns = group_list[index], group_list[index + 1], tcl.splitlist(group_list[index + 2])
         members = [name for name in pins if pins[name]["use"] not in ("POWER", "GROUND") and matches(name, patterns)]
+        if group in ordered_groups:
+            check_order(check, group, side, patterns, members, pins)
         if not members:
             check.fail("pin side", f"the {group} group has no pin")
         if side not in sides:
@@ -328,6 +331,28 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
+def port_order(names):
+    single = sorted(name for name in names if not re.search(r"\[\d+\]$", name))
+    bits = [re.match(r"(.*)\[(\d+)\]$", name) for name in names]
+    bits = sorted((bit.group(1), int(bit.group(2)), bit.group(0)) for bit in bits if bit)
+    return single + [name for _, _, name in bits]
+
+
+# ordered groups run northwards on the west and east edges, eastwards on the others
+def check_order(check, group, side, patterns, members, pins):
+    expected = []
+    for pattern in patterns:
+        expected += port_order([name for name in members if fnmatch.fnmatchcase(name, pattern) and name not in expected])
+    axis, direction = (1, "north") if side in ("west", "east") else (0, "east")
+    position = {}
+    for name in expected:
+        if pins[name]["shapes"]:
+            box = pins[name]["shapes"][0][1:]
+            position[name] = (box[axis] + box[axis + 2]) / 2
+    placed = [name for name in expected if name in position]
+    for before, after in zip(placed, placed[1:]):
+        if position[after] <= position[before]:
+            check.fail("pin order", f"{after} of the {group} group is not {direction} of {before}")
 
 
 def check_scan(check, settings, tcl, design, directions):

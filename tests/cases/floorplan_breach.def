@@ -20,7 +20,7 @@ COMPONENTS 12 ;
     - u_loader.bank_wr_en\[0\]$_DFF_PP0_ sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 60000 600000 ) N ;
     - u_loader.bank_wr_en\[1\]$_DFF_PP0_ sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 70000 600000 ) N ;
 END COMPONENTS
-PINS 5 ;
+PINS 7 ;
     - src_data[0] + NET src_data[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER met2 ( -70 -242 ) ( 70 243 )
@@ -33,6 +33,14 @@ PINS 5 ;
       + PORT
         + LAYER met2 ( -70 -242 ) ( 70 243 )
         + PLACED ( 1520000 242 ) N ;
+    - vox_data[0] + NET vox_data[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER met3 ( -400 -150 ) ( 400 150 )
+        + PLACED ( 3309400 1101360 ) N ;
+    - vox_data[1] + NET vox_data[1] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER met3 ( -400 -150 ) ( 400 150 )
+        + PLACED ( 3309400 1100000 ) N ;
     - VPWR + NET VPWR + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
         + LAYER met5 ( -1600 -800 ) ( 1600 800 )
