@@ -11,8 +11,32 @@ Outline and pins
 ----------------
 
 The block is 3,309.225 x 2,206.15 um, origin at its lower left corner. Every pin is a shape at the outline. The
-exact position of each pin is in the LEF, ``build/views/compounder.lef``. The signal pins were placed by the flow,
-so the bits of a bus are not in index order along an edge.
+exact position of each pin is in the LEF, ``build/views/compounder.lef``. The source, voxel and AXI4-Lite pins
+are placed in the order below, northwards along the west and east edges and eastwards along the north edge. Each
+of these groups is one unbroken run of pins at the pitch given in the next table, so the chip can route every bus
+to its neighbour without crossing bits. The floorplan check (``make check-floorplan``) fails a layout whose pins
+leave this order. The south pins are placed by the flow in no set order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins from the first to the last
+   * - west
+     - ``src_ready``, ``src_valid``, ``src_data[0]`` to ``src_data[63]``
+   * - east
+     - ``vox_ready``, ``vox_valid``, ``vox_data[0]`` to ``vox_data[63]``
+   * - north
+     - ``axi_clk``, ``axi_rst_n``, then the channels in the order AW, W, B, AR, R:
+       ``s_axil_awready``, ``s_axil_awvalid``, ``s_axil_awaddr[0]`` to ``[11]``,
+       ``s_axil_wready``, ``s_axil_wvalid``, ``s_axil_wdata[0]`` to ``[31]``, ``s_axil_wstrb[0]`` to ``[3]``,
+       ``s_axil_bready``, ``s_axil_bvalid``, ``s_axil_bresp[0]`` to ``[1]``,
+       ``s_axil_arready``, ``s_axil_arvalid``, ``s_axil_araddr[0]`` to ``[11]``,
+       ``s_axil_rready``, ``s_axil_rvalid``, ``s_axil_rdata[0]`` to ``[31]``, ``s_axil_rresp[0]`` to ``[1]``
+
+The signal pin spans below are those of the layout with this order (run pins-1, the flow of commit ``48905cb``),
+which passed sign-off's slack, electrical and clock checks. The other figures of the routed block in this
+document are still those of closure-2.
 
 .. list-table::
    :header-rows: 1
@@ -33,14 +57,14 @@ so the bits of a bus are not in index order along an edge.
      - ``vox_valid``, ``vox_ready``, ``vox_data[63:0]``
      - 66
      - met3
-     - y 907.5 to 1,285.5
-     - 1.36 at least
+     - y 1,072.0 to 1,160.4
+     - 1.36
    * - north
      - ``axi_clk``, ``axi_rst_n`` and the AXI4-Lite channels ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``,
        ``s_axil_ar*``, ``s_axil_r*``
      - 108
      - met2
-     - x 2,993.9 to 3,086.8 (102 pins) and 3,292.0 to 3,296.6 (6 pins)
+     - x 2,993.9 to 3,092.4
      - 0.92
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
