@@ -140,3 +140,13 @@ the figures of run release-1.0, written by sign-off's record option.
      - 0
      - 0.463
      - release-1.0
+   * - pins-1
+     - ``48905cb``
+     - routed, sign-off timing
+     - +1.411
+     - 0
+     - +0.130
+     - 0 on the tracks
+     - 0
+     - not recorded
+     - pins-1
