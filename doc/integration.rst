@@ -34,7 +34,7 @@ leave this order. The south pins are placed by the flow in no set order.
        ``s_axil_arready``, ``s_axil_arvalid``, ``s_axil_araddr[0]`` to ``[11]``,
        ``s_axil_rready``, ``s_axil_rvalid``, ``s_axil_rdata[0]`` to ``[31]``, ``s_axil_rresp[0]`` to ``[1]``
 
-The signal pin spans below are those of the layout with this order (run pins-1, the flow of commit ``48905cb``),
+The signal pin spans below are those of the layout with this order (run pins-1, the flow of commit ``079cb1a``),
 which passed sign-off's slack, electrical and clock checks. The other figures of the routed block in this
 document are still those of closure-2.
 

@@ -3,13 +3,13 @@ Bus pins in a stated order
 
 Until release 1.0 each pin group had an edge region and the pin placer ordered the pins inside it, so the bits
 of a bus lay in no index order. Chip integration routes the source, voxel and AXI4-Lite buses straight to the
-neighbouring blocks and needs each bus in a known order. From commit ``48905cb`` the floorplan keeps each of
+neighbouring blocks and needs each bus in a known order. From commit ``079cb1a`` the floorplan keeps each of
 these three groups together in its present region and lays it in order, northwards on the west and east edges
 and eastwards on the north edge. The order follows the group's patterns in ``flow/settings/floorplan.tcl``,
 with the single-bit ports of a pattern first and each bus from bit 0. The integration notes list it pin by pin.
 The south control group is placed as before.
 
-Run pins-1 is the flow from the floorplan through the ECO stage, the GDS and the views at ``48905cb``, and
+Run pins-1 is the flow from the floorplan through the ECO stage, the GDS and the views at ``079cb1a``, and
 sign-off's slack, electrical and clock checks on that layout (``--only slack,electrical,clocks``). All three
 passed::
 

@@ -141,7 +141,7 @@ the figures of run release-1.0, written by sign-off's record option.
      - 0.463
      - release-1.0
    * - pins-1
-     - ``48905cb``
+     - ``079cb1a``
      - routed, sign-off timing
      - +1.411
      - 0
