@@ -276,6 +276,15 @@ nothing over the block, on any layer, and its own met4 and met5 straps stop at t
 signal pin from outside the outline on the pin's layer, met3 on the west and east edges and met2 on the north and
 south edges, and its met5 meets the strap ends as above.
 
+Metal fill and density
+----------------------
+
+The block carries no metal fill. Its GDS holds the cells' own fill cells in the rows but no fill shapes on li1 or
+met1 to met5, and the block's own DRC run does not check density (sign-off reports "density was not checked").
+Fill and the density rules are left to the chip, which must fill the block's area together with its own and run
+the density checks on the merged layout. A fill of the block's area lies under its met5 straps and beside its
+routing, so it will add some capacitance to the block's nets that this block's extraction does not contain.
+
 Hand-off views
 --------------
 
