@@ -6,6 +6,35 @@ source $flow_dir/lib/corners.tcl
 
 # a buffer at every port
 buffer_ports
+
+# SRAM clock pins
+# Each pin gets a clock buffer beside it, which the tree then takes for a sink. The tree's own leaf buffers
+# stood 25 to 170 um from these pins and left them at up to 0.21 ns at ss, against the view's 0.15 ns. The
+# buffer goes onto the pin and legalization moves it to the nearest free site. Without set_dont_touch the
+# builder took the buffers into its own tree, which then came out 0.2 ns later.
+set sram_clock_master [[ord::get_db] findMaster $clock_sram_buffer]
+set index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach term {clk0 clk1} {
+    set iterm [$inst findITerm $term]
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $sram_clock_master sram_clock_buffer_$index]
+    set output [odb::dbNet_create $block sram_clock_$index]
+    $output setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set box [$iterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells sram_clock_buffer_$index]
+    incr index
+  }
+}
 detailed_placement
 
 # clock trees

@@ -1,5 +1,7 @@
 # clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+# drives one SRAM clock pin from beside it
+set clock_sram_buffer sky130_fd_sc_hd__clkbuf_8
 # Leaf clusters of about ten registers made the core tree 12 to 16 levels deep, and half of its insertion
 # delay went into levels that carry the clock less than 300 um. Larger clusters take out two to four levels.
 # They also load some leaf buffers more, so the register slew is bounded at ss to keep sign-off's 150 ps at
