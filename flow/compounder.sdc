@@ -59,8 +59,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw
 
 # slew
 # The design limit is half the cell library's own. The SRAM view limits its address and mask pins to
-# 0.04 ns, which no cell drives. The technology set-up's copy of the view holds every SRAM input but the
-# clocks to 0.15 ns instead, which a strong buffer near the pin meets with room for repair (flow/tech/setup.py,
+# 0.04 ns, which no cell drives. The technology set-up's copy of the view holds every SRAM input, the clocks
+# included, to 0.15 ns instead, which a strong buffer near the pin meets with room for repair (flow/tech/setup.py,
 # SRAM_PIN_SLEW). The limit lives in the view because set_max_transition takes no pins, only ports and the design.
 set_max_transition 0.75 [current_design]
 

@@ -16,8 +16,8 @@ name = "shift"
 sdc = ["flow/compounder.sdc"]
 
 # Sign-off reads the technology set-up's copy of the SRAM view, as the flow does. The kit's view limits
-# the address and mask pins to 0.04 ns, which no cell drives. The copy holds every input but the clocks to
-# 0.15 ns instead (flow/tech/setup.py, SRAM_PIN_SLEW), and otherwise matches the kit's view line for line.
+# the address and mask pins to 0.04 ns, which no cell drives. The copy holds every input, the clocks included,
+# to 0.15 ns instead (flow/tech/setup.py, SRAM_PIN_SLEW), and otherwise matches the kit's view line for line.
 # No pin is then left with a limit that no cell meets, so no [[timing.macro_pin]] entry stands. Such an
 # entry would hold its pins to the design's 0.75 ns limit in place of the copy's 0.15 ns.
 [[macro]]

@@ -17,8 +17,8 @@ CELL_LEF = CELLS / "lef/sky130_fd_sc_hd.lef"
 DIODE = "sky130_fd_sc_hd__diode_2"
 
 # The SRAM view characterizes its input pins only up to 0.04 ns of slew and limits its address and mask
-# buses to that figure, which no cell meets. The copy holds every input pin but the two clocks to this
-# limit instead. A buf_16 or buf_12 next to a pin drives its 6.9 fF over the 15 to 20 um of wire that pin
+# buses to that figure, which no cell meets. The copy holds every input pin, the two clocks included, to
+# this limit instead. A buf_16 or buf_12 next to a pin drives its 6.9 fF over the 15 to 20 um of wire that pin
 # access needs at 0.06 to 0.08 ns at ss_100C_1v60, for any input slew up to the design's 0.75 ns. The limit
 # is about twice that, so that repair_design meets it with the buffer sizes and the distances from the
 # pin that placement leaves, and on placement and global-route estimates that read extraction up to 15%
@@ -87,7 +87,8 @@ def write_cell_lists(out):
 
 def write_sram_lib(out):
     # The address and mask buses' 0.04 ns limit becomes SRAM_PIN_SLEW, and the other inputs, which the
-    # view leaves to the design's limit, gain the same. The clock pins are left to the clock tree.
+    # view leaves to the design's limit, gain the same. For the clock pins this is a tightening that the
+    # clock tree must meet.
     text = SRAM_LIB.read_text().splitlines(keepends=True)
     kept = []
     group = None
@@ -102,14 +103,14 @@ def write_sram_lib(out):
             replaced += 1
             continue
         kept.append(line)
-        if group and re.match(r"(din|csb|web)\d$", group) and re.match(r"\s*direction\s*:\s*input\s*;", line):
+        if group and re.match(r"(din|csb|web|clk)\d$", group) and re.match(r"\s*direction\s*:\s*input\s*;", line):
             indent = re.match(r"(\s*)", line).group(1)
             kept.append(f"{indent}max_transition : {SRAM_PIN_SLEW};\n")
             added += 1
     if replaced != 3:
         sys.exit(f"setup: expected 3 slew limits on address and mask buses in {SRAM_LIB}, found {replaced}")
-    if added != 4:
-        sys.exit(f"setup: expected 4 data and control inputs without a slew limit in {SRAM_LIB}, found {added}")
+    if added != 6:
+        sys.exit(f"setup: expected 6 data, control and clock inputs without a slew limit in {SRAM_LIB}, found {added}")
     path = out / SRAM_LIB.name
     path.write_text("".join(kept))
     return path
