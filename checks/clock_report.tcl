@@ -155,6 +155,32 @@ if {$core_all ne "" && $axi_all ne ""} {
     failure [format "the trees stand %.3f ns apart at the crossing, beyond %.3f ns" $offset $offset_limit]
   }
 }
+
+# worst SRAM input slew, clock pins and the others
+# A figure only: sign-off's electrical check judges these pins against the view's limits.
+if {$sram_cells ne ""} {
+  puts ""
+  puts [format "%-12s %6s %8s  %s" "sram inputs" count slew pin]
+  set inputs [get_pins -of_objects $sram_cells -filter "direction == input"]
+  foreach kind {clock other} {
+    set worst 0.0
+    set worst_pin ""
+    set count 0
+    foreach pin $inputs {
+      if {([get_full_name $pin] in $sram_names) != ($kind eq "clock")} {
+        continue
+      }
+      incr count
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts [format "%-12s %6d %8.3f  %s" $kind $count $worst $worst_pin]
+  }
+}
+
 puts ""
 puts "clock_report: $tree_cells clock buffers and inverters, slow corner, parasitics $parasitics"
 foreach message $failures {
