@@ -9,5 +9,8 @@ set region_density 0.5
 # table overflowed global routing, and 0.45 spreads them without a loss of slack.
 set place_density 0.45
 set placed_utilization_max 54
-# setup margin, taken off the placement's slack in its report
-set place_setup_margin 0.0
+# Setup margin, taken off the placement's slack in its report. Placement is timed on ideal clocks and before
+# any setup repair, and with the pins in bus order its worst path (a lane's z interpolation) read 0.4 ns
+# below the routed block. The margin is set as for the other stages, to the stage's slack less the final
+# slack plus 0.2 ns, which makes it negative here.
+set place_setup_margin -0.2
