@@ -133,14 +133,13 @@ The macro's view characterizes its input pins only up to a slew of 0.04 ns and l
 to that figure, which no cell meets: a ``buf_16`` or ``buf_12`` next to a pin drives the pin's 6.9 fF over the
 15 to 20 um of wire that pin access needs at 0.06 to 0.08 ns at ss, 1.60 V, 100 C, for any input slew up to the
 design's 0.75 ns. This is a deviation from the requirement that the technology set-up only tightens the kit.
-The set-up's run-time copy of the view, which the flow and sign-off read, holds every data, address, mask and
-control input of the macro to 0.15 ns instead (it was 0.75 ns). The figure is about twice the ideal one, so that
-repair meets it with the buffer sizes and distances that placement leaves and on estimates that read extraction
-up to 15% low. The constraints can't hold the pins, because ``set_max_transition`` takes no pins. At 0.15 ns the
-macro's setup, hold and clock-to-output figures are extrapolated 3.75 times past the tables' last point (the
-tables are flat in slew, so the figures stay the same). Like every other figure of the macro, they are estimates
-because the view is typical-only. The clock pins are left to the clock tree. At ss they reach 0.14 to 0.24 ns
-on the layout of run signoff-3 and up to 0.33 ns on later trees, up to eight times the tables' last point.
+The set-up's run-time copy of the view, which the flow and sign-off read, holds every input of the macro to
+0.15 ns instead, the clock pins included (these were held to the design's 0.75 ns). The figure is about twice
+the ideal one, so that repair meets it with the buffer sizes and distances that placement leaves and on
+estimates that read extraction up to 15% low. The constraints can't hold the pins, because
+``set_max_transition`` takes no pins. At 0.15 ns the macro's setup, hold and clock-to-output figures are
+extrapolated 3.75 times past the tables' last point (the tables are flat in slew, so the figures stay the same).
+Like every other figure of the macro, they are estimates because the view is typical-only.
 
 .. list-table::
    :header-rows: 1
@@ -159,8 +158,15 @@ on the layout of run signoff-3 and up to 0.33 ns on later trees, up to eight tim
      - 3.75 times
    * - ``clk0``, ``clk1``
      - none (design's 0.75 ns)
-     - unchanged, held by the clock tree
-     - up to 8 times (0.33 ns measured)
+     - 0.15 ns (tightened)
+     - 3.75 times
+
+Each clock pin of a macro is driven by a ``clkbuf_8`` of its own, which the flow places beside the pin before
+the clock tree is built and which the tree takes for a sink. The wire from the buffer to the pin is 15 to 40 um
+long, and the pin's slew stays below 0.10 ns at ss for the 0.19 to 0.34 ns that the tree brings to the buffer.
+The tree's own leaf buffers had stood up to 170 um from the pins and left them at up to 0.21 ns. Because the
+macros' clock pins were already among the latest sinks of the core tree, the extra stage makes that tree about
+0.2 ns later at ss.
 
 Source bank layout
 ~~~~~~~~~~~~~~~~~~
