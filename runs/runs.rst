@@ -150,3 +150,13 @@ the figures of run release-1.0, written by sign-off's record option.
      - 0
      - not recorded
      - pins-1
+   * - sram-clock
+     - ``4717007``
+     - routed, sign-off slack, electrical and clocks
+     - +1.427
+     - 0
+     - +0.116
+     - 0 on the tracks
+     - not run
+     - not recorded
+     - sram-clock
