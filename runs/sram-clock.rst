@@ -4,7 +4,8 @@ SRAM clock pins, run sram-clock
 The SRAM view characterizes its inputs up to 0.04 ns of slew. The technology set-up's copy held the data,
 address, mask and select pins to 0.15 ns, and left the clock pins to the clock tree, which brought them to
 0.210 ns at ss on release 1.0. This run holds the clock pins to the same 0.15 ns and has the flow meet it. The
-layout was built by ``make eco final views`` from commit ``4717007``, and sign-off ran its slack, electrical and
+layout was built by ``make eco final views`` from release 1.0's flow with the changes of commits ``87f0354``,
+``5ebbbe3`` and ``4717007`` alone (before the pin order and the long-net layers joined them), and sign-off ran its slack, electrical and
 clocks checks on it (``--only slack,electrical,clocks --out build/signoff/sramclk``).
 
 Cause
