@@ -9,7 +9,7 @@ and eastwards on the north edge. The order follows the group's patterns in ``flo
 with the single-bit ports of a pattern first and each bus from bit 0. The integration notes list it pin by pin.
 The south control group is placed as before.
 
-Run pins-1 is the flow from the floorplan through the ECO stage, the GDS and the views at ``079cb1a``, and
+Run pins-1 is the flow from the floorplan through the ECO stage, the GDS and the views of release 1.0's flow with the change of commit ``079cb1a`` alone, and
 sign-off's slack, electrical and clock checks on that layout (``--only slack,electrical,clocks``). All three
 passed::
 
