@@ -160,3 +160,13 @@ the figures of run release-1.0, written by sign-off's record option.
      - not run
      - not recorded
      - sram-clock
+   * - closure-3
+     - ``71bdac7``
+     - routed, sign-off slack, electrical, clocks, antenna and routing
+     - +1.359
+     - 0
+     - +0.115
+     - 0 on the tracks
+     - not run
+     - not recorded
+     - correlation-4
