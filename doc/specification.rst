@@ -402,7 +402,9 @@ Power grid
 
 Standard-cell rails run on met1. Met4 straps 1.6 um wide at a 27.14 um pitch stand upright over the logic, and met5
 straps 1.6 um wide at a 27.2 um pitch per net run east to west across the whole die, macros included, joined to
-each macro's met4 ``vccd1`` and ``vssd1`` stripes. Signals route on met1 to met4. The block's supply pins are the
+each macro's met4 ``vccd1`` and ``vssd1`` stripes. Signals route on met1 to met4, and nets whose pins span 100 um
+or more on met2 to met4 only, so that their horizontal runs lie on met3 in both the global and the detailed route
+(record correlation-4). The block's supply pins are the
 met5 strap ends on the west and east edges, and sign-off feeds the grid there only.
 
 The static drop must stay within 3% of 1.8 V, 54 mV on each rail. The current is estimated as follows.
