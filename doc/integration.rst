@@ -5,7 +5,7 @@ The compounder is delivered as a hardened sky130hd block with one supply net and
 resets, three data ports and nine scan chains. Its function is specified in *Interface* and its floorplan in
 *Specification*. This document gives what the chip must provide at the block's boundary and where each hand-off
 item is. Figures of the routed block come from the block's LEF and the views in ``build/views``, built from the
-layout of run closure-2 (the flow of commit ``2e6f844``), which a whole sign-off run judged.
+layout of release 1.1 (commit ``7abaedb``), which a whole sign-off run judged.
 
 Outline and pins
 ----------------
@@ -34,9 +34,7 @@ leave this order. The south pins are placed by the flow in no set order.
        ``s_axil_arready``, ``s_axil_arvalid``, ``s_axil_araddr[0]`` to ``[11]``,
        ``s_axil_rready``, ``s_axil_rvalid``, ``s_axil_rdata[0]`` to ``[31]``, ``s_axil_rresp[0]`` to ``[1]``
 
-The signal pin spans below are those of the layout with this order (run pins-1, the flow of commit ``079cb1a``),
-which passed sign-off's slack, electrical and clock checks. The other figures of the routed block in this
-document are still those of closure-2.
+The signal pin spans below are those of release 1.1's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +144,7 @@ from the divider to both pins, at every corner. Both clocks must run while eithe
 
 The Liberty views carry the block's insertion delay from each clock pin to its registers as minimum and maximum
 clock-tree paths. The table gives them at a 0.1 ns input slew. The spread of ``clk`` is the skew of the core tree
-across the block. The two trees stand 0.017 ns apart at the crossing registers at ss (clock report).
+across the block. The two trees stand 0.031 ns apart at the crossing registers at ss (clock report).
 
 .. list-table::
    :header-rows: 1
@@ -155,14 +153,14 @@ across the block. The two trees stand 0.017 ns apart at the crossing registers a
      - ``clk``, min to max (ns)
      - ``axi_clk``, min to max (ns)
    * - ss_100C_1v60
-     - 3.352 to 3.669
-     - 3.678 to 3.683
+     - 3.962 to 4.435
+     - 4.402 to 4.412
    * - tt_025C_1v80
-     - 1.876 to 2.057
-     - 2.003 to 2.007
+     - 2.188 to 2.487
+     - 2.408 to 2.415
    * - ff_n40C_1v95
-     - 1.241 to 1.375
-     - 1.335 to 1.339
+     - 1.445 to 1.656
+     - 1.603 to 1.608
 
 Resets
 ------
@@ -241,12 +239,12 @@ Power
 The block's supply and ground pins are the west and east ends of its met5 straps (table Outline and pins). The
 straps run east to west across the whole block, 1.6 um wide. The chip grid must meet every strap end on both
 edges with met5 at the same height and width, because the block's static drop was analysed with the supply ideal
-at all 160 strap ends of each net. The block draws 126.7 mW on the test workload at 80 MHz (typical corner), about
-70 mA from 1.8 V.
+at all 160 strap ends of each net. The block draws 127.6 mW on the test workload at 80 MHz (typical corner), about
+71 mA from 1.8 V.
 
 The specification allows a static drop of 3% of 1.8 V, 54 mV, on each rail. Drops add from the pads through the
 chip grid and the block's grid to the cells, so the chip grid from its pads to the strap ends may use only what
-the block leaves. The block's drop is from sign-off's whole run on the layout of closure-2.
+the block leaves. The block's drop is from sign-off's whole run on the layout of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -257,12 +255,12 @@ the block leaves. The block's drop is from sign-off's whole run on the layout of
      - left for the chip grid
    * - ``VPWR``
      - 54 mV (3%)
-     - 6.45 mV (0.36%), at SRAM ``u_src_bank2``
+     - 6.48 mV (0.36%), at SRAM ``u_src_bank2``
      - 47.5 mV (2.64%)
    * - ``VGND``
      - 54 mV (3%)
-     - 6.38 mV (0.35%), at SRAM ``u_src_bank6``
-     - 47.6 mV (2.65%)
+     - 6.39 mV (0.36%), at SRAM ``u_src_bank6``
+     - 47.6 mV (2.64%)
 
 The power and the drop are estimates: the SRAMs' share rests on their typical-only Liberty, with 4 mW added for
 each SRAM.

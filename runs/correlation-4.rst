@@ -162,4 +162,5 @@ and rose past 5%, and met4's fell further, because the vertical runs that detail
 on met2 in most global routes. Setup slack fell by 0.06 ns, which the pin order and the SRAM clock buffers also
 changed (their own runs read +1.411 and +1.427 ns). Placement's margin is now -0.2 ns, set as correlation run 1
 set the margins, because with the pin order its slack read 0.40 ns below the final figure. Requirement 4 stays
-open with these figures after three kinds of attempt.
+open with these figures after three kinds of attempt. Release 1.1 was built by the same flow from a clean checkout
+and gave the same routed layout and the same figures (record release-1.1).
