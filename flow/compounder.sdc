@@ -48,10 +48,11 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk axi_
 set_load 0.020 [all_outputs]
 
 # derates
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
+set derate 0.05
+set_timing_derate -early -cell_delay [expr {1 - $derate}]
+set_timing_derate -late -cell_delay [expr {1 + $derate}]
+set_timing_derate -early -net_delay [expr {1 - $derate}]
+set_timing_derate -late -net_delay [expr {1 + $derate}]
 
 # The SRAM has a typical view only, so its delays carry twice the derate of the cells.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
@@ -66,6 +67,25 @@ set_max_transition 0.75 [current_design]
 
 source /opt/signoff/sdc.tcl
 
+# port references
+# Every port delay counts from the clock pin of the register nearest its clock's mean arrival. At an
+# output the timer takes that pin's late arrival for setup and its early arrival for hold, each the
+# derate's share of the mean away from it (0.22 ns at ss), so the output delays give that share back.
+# With both layout corners loaded, setup takes the slow corner's share and hold the fast corner's.
+# All is measured before the first port delay, because a timing update between an output's -max and
+# -min would find the new -max beside the -min of an earlier reading.
+foreach clock {core_clk axi_clk} {
+  set port_reference($clock) [at_mean_arrival $clock]
+  set setup_share($clock) [expr {$derate * [mean_clock_arrival $clock slow]}]
+  set hold_share($clock) [expr {$derate * [mean_clock_arrival $clock fast]}]
+}
+
+proc set_output_budget {clock budget ports} {
+  global port_reference setup_share hold_share
+  set_output_delay {*}$port_reference($clock) -max [expr {$budget + $setup_share($clock)}] $ports
+  set_output_delay {*}$port_reference($clock) -min [expr {0.0 - $hold_share($clock)}] $ports
+}
+
 # source port
 set source_inputs [get_ports -filter "direction == input" src_*]
 set source_outputs [get_ports -filter "direction == output" src_*]
@@ -74,10 +94,9 @@ if {$signoff_mode eq "shift"} {
 } else {
   set source_budget 8.1
 }
-set_input_delay {*}[at_mean_arrival core_clk] -max $source_budget $source_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $source_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max $source_budget $source_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 $source_outputs
+set_input_delay {*}$port_reference(core_clk) -max $source_budget $source_inputs
+set_input_delay {*}$port_reference(core_clk) -min 0.0 $source_inputs
+set_output_budget core_clk $source_budget $source_outputs
 
 # voxel port
 set voxel_inputs [get_ports -filter "direction == input" vox_*]
@@ -87,10 +106,9 @@ if {$signoff_mode eq "shift"} {
 } else {
   set voxel_budget 5.6
 }
-set_input_delay {*}[at_mean_arrival core_clk] -max $voxel_budget $voxel_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $voxel_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max $voxel_budget $voxel_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 $voxel_outputs
+set_input_delay {*}$port_reference(core_clk) -max $voxel_budget $voxel_inputs
+set_input_delay {*}$port_reference(core_clk) -min 0.0 $voxel_inputs
+set_output_budget core_clk $voxel_budget $voxel_outputs
 
 # axi4-lite port
 set axi_inputs [get_ports -filter "direction == input" s_axil_*]
@@ -100,10 +118,9 @@ if {$signoff_mode eq "shift"} {
 } else {
   set axi_budget 12.5
 }
-set_input_delay {*}[at_mean_arrival axi_clk] -max $axi_budget $axi_inputs
-set_input_delay {*}[at_mean_arrival axi_clk] -min 0.0 $axi_inputs
-set_output_delay {*}[at_mean_arrival axi_clk] -max $axi_budget $axi_outputs
-set_output_delay {*}[at_mean_arrival axi_clk] -min 0.0 $axi_outputs
+set_input_delay {*}$port_reference(axi_clk) -max $axi_budget $axi_inputs
+set_input_delay {*}$port_reference(axi_clk) -min 0.0 $axi_inputs
+set_output_budget axi_clk $axi_budget $axi_outputs
 
 # scan ports
 # Chains 0 to 7 shift on the core clock and chain 8 on the AXI clock.
@@ -111,19 +128,17 @@ set core_scan_inputs [lmap chain {0 1 2 3 4 5 6 7} { get_ports "scan_in\[$chain\
 set core_scan_outputs [lmap chain {0 1 2 3 4 5 6 7} { get_ports "scan_out\[$chain\]" }]
 set axi_scan_inputs [get_ports {scan_in[8]}]
 set axi_scan_outputs [get_ports {scan_out[8]}]
-set_input_delay {*}[at_mean_arrival core_clk] -max [expr {0.4 * $core_period}] $core_scan_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $core_scan_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max [expr {0.4 * $core_period}] $core_scan_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 $core_scan_outputs
-set_input_delay {*}[at_mean_arrival axi_clk] -max [expr {0.4 * $axi_period}] $axi_scan_inputs
-set_input_delay {*}[at_mean_arrival axi_clk] -min 0.0 $axi_scan_inputs
-set_output_delay {*}[at_mean_arrival axi_clk] -max [expr {0.4 * $axi_period}] $axi_scan_outputs
-set_output_delay {*}[at_mean_arrival axi_clk] -min 0.0 $axi_scan_outputs
+set_input_delay {*}$port_reference(core_clk) -max [expr {0.4 * $core_period}] $core_scan_inputs
+set_input_delay {*}$port_reference(core_clk) -min 0.0 $core_scan_inputs
+set_output_budget core_clk [expr {0.4 * $core_period}] $core_scan_outputs
+set_input_delay {*}$port_reference(axi_clk) -max [expr {0.4 * $axi_period}] $axi_scan_inputs
+set_input_delay {*}$port_reference(axi_clk) -min 0.0 $axi_scan_inputs
+set_output_budget axi_clk [expr {0.4 * $axi_period}] $axi_scan_outputs
 
 # Scan enable and test mode come from the tester with the core clock. They are held by case analysis
 # in sign-off, and the delay only makes the flow buffer them against the clock.
-set_input_delay {*}[at_mean_arrival core_clk] -max [expr {0.4 * $core_period}] [get_ports {scan_en test_mode}]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$port_reference(core_clk) -max [expr {0.4 * $core_period}] [get_ports {scan_en test_mode}]
+set_input_delay {*}$port_reference(core_clk) -min 0.0 [get_ports {scan_en test_mode}]
 
 # resets
 # Both resets are asynchronous. In functional operation each reaches only the first stage of its
