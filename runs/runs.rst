@@ -210,3 +210,13 @@ the figures of run release-1.2, written by sign-off's record option.
      - 0
      - 0.465
      - release-1.2
+   * - outputs-1
+     - ``dc13a64`` on release 1.2's layout
+     - routed, sign-off slack and sdc
+     - +1.359
+     - 0
+     - +0.115
+     - 0 on the tracks
+     - not run
+     - not recorded
+     - outputs-1
