@@ -49,7 +49,7 @@ $(RESULTS)/place/checks.log: $(RESULTS)/place/$(DESIGN).odb flow/lib/check_place
 
 # clock tree
 CTS_SCRIPTS := flow/settings/common.tcl flow/settings/scan.tcl flow/settings/clock.tcl flow/settings/repair.tcl \
-  flow/lib/corners.tcl flow/lib/hooks.tcl $(LAYOUT_HOOKS) flow/lib/cts.tcl
+  flow/lib/corners.tcl flow/lib/hooks.tcl $(LAYOUT_HOOKS) flow/lib/cts.tcl flow/lib/clock_tree.tcl
 
 $(RESULTS)/cts/inputs.sha256: FORCE $(RESULTS)/place/$(DESIGN).odb $(SDC) $(TECH_FILES) $(CTS_SCRIPTS)
 	$(call hash_inputs,$(LAYPNR) --version,$(TECH_SETUP))

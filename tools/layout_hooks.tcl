@@ -3,16 +3,6 @@ proc route_globally {report} {
   global_route -keep_to_tracks -congestion_report_file $report -verbose
 }
 
-# The tree builder spends skew on timing unless a limit bounds it.
-set clock_max_skew 0.15
-
-proc build_clock_trees {buffers root} {
-  global clock_max_skew clock_sink_cluster_size clock_sink_cluster_diameter clock_sink_max_slew
-  clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $clock_max_skew \
-    -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter \
-    -max_sink_slew $clock_sink_max_slew
-}
-
 proc report_congestion {report} {
   check_routability -allow_congestion -report_file $report
 }
