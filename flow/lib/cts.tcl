@@ -10,8 +10,7 @@ buffer_ports
 # SRAM clock pins
 # Each pin gets a clock buffer beside it, which the tree then takes for a sink. The tree's own leaf buffers
 # stood 25 to 170 um from these pins and left them at up to 0.21 ns at ss, against the view's 0.15 ns. The
-# buffer goes onto the pin and legalization moves it to the nearest free site. Without set_dont_touch the
-# builder took the buffers into its own tree, which then came out 0.2 ns later.
+# buffer goes onto the pin and legalization moves it to the nearest free site.
 set sram_clock_master [[ord::get_db] findMaster $clock_sram_buffer]
 set index 0
 foreach inst [$block getInsts] {
@@ -31,22 +30,83 @@ foreach inst [$block getInsts] {
     set box [$iterm getBBox]
     $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
-    set_dont_touch [get_cells sram_clock_buffer_$index]
     incr index
   }
 }
 detailed_placement
 
 # clock trees
-set clock_cells [cell_list $tech_clock_cells]
-unset_dont_use $clock_cells
-estimate_parasitics -placement
-build_clock_trees $clock_cells $clock_root_buffer
-set_dont_use $clock_cells
+# The core root stands at the band end of the channel that carries the clk pin, the AXI root among its
+# registers, where the delay buffers that balance the two trees go in later.
+source $flow_dir/lib/clock_tree.tcl
+set macro_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set macro_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == $macro_bottom} {
+    set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
+  }
+}
+set pin_box [[$block findBTerm clk] getBBox]
+set core_root_at [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+  [expr {double($macro_top) / $dbu + $clock_root_offset}]]
+set core_nets [build_clock_tree core_clock clk $clock_core_levels $clock_gate_classes $clock_gate_masters \
+  $clock_root_buffer $core_root_at]
+set axi_nets [build_clock_tree axi_clock axi_clk $clock_axi_levels {} {} $clock_axi_root_buffer {}]
+detailed_placement
+foreach tree {core_nets axi_nets} {
+  dict for {level names} [set $tree] {
+    puts "cts: $tree $level [llength $names] nets"
+  }
+}
+
+# The repairs took the gated nets for data and buffered them.
+foreach inst [$block getInsts] {
+  if {[dict exists $clock_gate_masters [[$inst getMaster] getName]] || [[$inst getMaster] getName] in $clock_gate_masters} {
+    set_dont_touch [get_nets [[[$inst findITerm GCLK] getNet] getName]]
+  }
+}
+
+# spacing rule on the tree's nets, and its capacitance in the estimates
+source $tech_dir/clock_rule.tcl
+foreach {corner rules} {slow max fast min} {
+  lassign [dict get $clock_rule_rc $rules] capacitance resistance
+  set_wire_rc -corner $corner -clock -capacitance $capacitance -resistance $resistance
+}
+create_ndr -name clock_rule -spacing $clock_rule_spacing
+foreach tree [list $core_nets $axi_nets] {
+  dict for {level names} $tree {
+    if {$level ni $clock_rule_levels} continue
+    foreach name $names {
+      assign_ndr -ndr clock_rule -net $name
+    }
+  }
+}
+
 
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# leaves sized by their slew
+set resized 0
+foreach tree [list $core_nets $axi_nets] {
+  foreach name [dict get $tree leaf] {
+    set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+    set inst [$block findInst ${name}_buffer]
+    if {max([get_property $driver slew_max_rise], [get_property $driver slew_max_fall]) > $clock_leaf_slew
+        && [dict exists $clock_leaf_large [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $clock_leaf_large [[$inst getMaster] getName]]]
+      incr resized
+    }
+  }
+}
+puts "cts: $resized leaves resized up"
 estimate_parasitics -placement
 
 # The builder may leave the AXI tree far ahead of the core tree, while every path between them is timed in

@@ -2,12 +2,6 @@ proc route_globally {report} {
   global_route -congestion_report_file $report -verbose
 }
 
-proc build_clock_trees {buffers root} {
-  global clock_sink_cluster_size clock_sink_cluster_diameter
-  clock_tree_synthesis -buf_list $buffers -root_buf $root -sink_clustering_enable \
-    -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter
-}
-
 # a trial global route of the placed block, for its congestion report
 proc report_congestion {report} {
   global_route -allow_congestion -congestion_report_file $report

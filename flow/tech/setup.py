@@ -260,6 +260,33 @@ def write_long_net_rule(out):
     return spacings
 
 
+def write_clock_rule(out):
+    # Clock nets keep one free track beside them on their layers. The estimate takes the kit's capacitance of a
+    # wire with a neighbour at that spacing on each side, averaged over the layers as the flow's own estimate
+    # averages them, for each corner's rules.
+    pitches = layer_pitches(CELLS / "techlef/sky130_fd_sc_hd__nom.tlef")
+    spacings = {}
+    lines = []
+    for corner in ("max", "min"):
+        tables, widths = parse_rules(RC_RULES / f"rules.openrcx.sky130A.{corner}.calibre")
+        capacitances = []
+        resistances = []
+        for index, layer in RULE_LAYERS.items():
+            if layer not in CLOCK_LAYERS:
+                continue
+            spacing = round(2 * pitches[layer] - widths[str(index)], 2)
+            spacings[layer] = spacing
+            rows = tables[(str(index), "OVER", str(index - 1), "UNDER", str(index + 1))]
+            capacitances.append(neighbour_cases(rows, spacing)[2])
+            resistances.append(tables[(str(index), "RESOVER", "0")][0][3])
+        lines.append(f"dict set clock_rule_rc {corner} {{{sum(capacitances) / len(capacitances):.5e} "
+                     f"{sum(resistances) / len(resistances):.5e}}}")
+    pairs = " ".join(f"{layer} {spacing:.2f}" for layer, spacing in spacings.items())
+    (out / "clock_rule.tcl").write_text(f"set clock_rule_spacing {{{pairs}}}\nset clock_rule_rc {{}}\n"
+                                        + "\n".join(lines) + "\n")
+    return spacings
+
+
 def via_resistance(tech_lef):
     values = {}
     layer = None
@@ -327,6 +354,7 @@ def main():
     _, pins = write_sram_lef(out)
     write_rc(out)
     spacings = write_long_net_rule(out)
+    write_clock_rule(out)
     print(f"setup: {len(barred)} cells barred from signal logic, {pins} macro input pins with gate area, in {out}")
 
 
