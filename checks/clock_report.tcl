@@ -1,10 +1,27 @@
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
+source [file join [file dirname [file normalize [info script]]] clock_tree.tcl]
 set tech_dir $::env(TECH_DIR)
 
+# bounds, at the slow corner but for power
+set core_mean_limit 3.0
+set core_spread_limit 0.5
+set core_level_limit 10
+set core_level_mean_limit 9.0
 # Balanced trees stand no further apart at the crossing than the two clock pins may, which is the
 # offset that the uncertainty between the clocks already holds.
 set offset_limit 0.1
+# the technology set-up's limit on every SRAM input
+set sram_clock_slew_limit 0.15
+# clock network power on the workload at 80 MHz, typical corner, in mW
+set clock_power_limit [expr {[info exists ::env(CLOCK_POWER_LIMIT)] ? $::env(CLOCK_POWER_LIMIT) : 10.4}]
+# The split sums the capacitances, activities and cell powers that report_power takes, so the two totals
+# differ only by rounding unless report_power counts a cell that the traces miss. At 0.1% one tree cell
+# (about 9 uW of a tree's 11.6 mW) is seen.
+set clock_power_tolerance 0.001
+
+set typical_lib $cell_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+set typical_voltage 1.80
 
 set failures {}
 proc failure {message} {
@@ -12,26 +29,42 @@ proc failure {message} {
   lappend failures $message
 }
 
-# layout and libraries
+# layout and libraries, timing at ss and power at tt
+# The SRAM has a typical view only, which both corners take.
+define_corners ss tt
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $tech_dir/$tech_sram_lef
-read_liberty $slow_lib
-read_liberty $tech_dir/$tech_sram_lib
+read_liberty -corner ss $slow_lib
+read_liberty -corner ss $tech_dir/$tech_sram_lib
+read_liberty -corner tt $typical_lib
+read_liberty -corner tt $tech_dir/$tech_sram_lib
 read_def $::env(DEF)
 set block [ord::get_db_block]
+set typical [sta::find_scene tt]
 
 # propagated clocks in functional operation
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_case_analysis 0 [get_ports $test_ports]
 source $tech_dir/$tech_layer_rc
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
+proc given {name} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
+}
+if {![given SPEF] || ![given POWER_SPEF]} {
+  estimate_parasitics -placement
+}
+if {[given SPEF]} {
+  read_spef -corner ss $::env(SPEF)
   set parasitics "extracted"
 } else {
-  estimate_parasitics -placement
   set parasitics "estimated from placement"
+}
+if {[given POWER_SPEF]} {
+  read_spef -corner tt $::env(POWER_SPEF)
+  set power_parasitics "extracted ([file tail $::env(POWER_SPEF)])"
+} else {
+  set power_parasitics "estimated from placement"
 }
 
 # a built tree has clock buffers
@@ -87,6 +120,15 @@ foreach clock {core_clk axi_clk} {
   }
   if {$flops eq ""} {
     failure "$clock reaches no register"
+  }
+}
+if {$sinks(core_clk) ne ""} {
+  lassign [summary $sinks(core_clk)] - low mean high
+  if {$mean > $core_mean_limit} {
+    failure [format "core flops' mean clock arrival is %.3f ns, beyond %.3f ns" $mean $core_mean_limit]
+  }
+  if {$high - $low > $core_spread_limit} {
+    failure [format "core flops' arrivals spread over %.3f ns, beyond %.3f ns" [expr {$high - $low}] $core_spread_limit]
   }
 }
 
@@ -156,9 +198,10 @@ if {$core_all ne "" && $axi_all ne ""} {
   }
 }
 
-# worst SRAM input slew, clock pins and the others
-# A figure only: sign-off's electrical check judges these pins against the view's limits.
-if {$sram_cells ne ""} {
+# worst SRAM input slew, clock pins bounded and the others a figure
+if {$sram_cells eq ""} {
+  failure "no $sram_master in the layout, so no SRAM clock pin slew"
+} else {
   puts ""
   puts [format "%-12s %6s %8s  %s" "sram inputs" count slew pin]
   set inputs [get_pins -of_objects $sram_cells -filter "direction == input"]
@@ -178,6 +221,9 @@ if {$sram_cells ne ""} {
       }
     }
     puts [format "%-12s %6d %8.3f  %s" $kind $count $worst $worst_pin]
+    if {$kind eq "clock" && $worst > $sram_clock_slew_limit} {
+      failure [format "SRAM clock pin slew is %.3f ns at %s, beyond %.3f ns" $worst $worst_pin $sram_clock_slew_limit]
+    }
   }
 }
 
@@ -321,7 +367,15 @@ if {$core_flops ne "" && $clock_port ne "NULL" && [lsearch -exact [lmap stages $
     incr level_total [llength $stages]
   }
   set counts [lmap level [lsort -integer [dict keys $levels]] {format "%d:%d" $level [dict get $levels $level]}]
-  puts [format "levels       %s, mean %.2f" [join $counts " "] [expr {double($level_total) / [llength $paths]}]]
+  set level_mean [expr {double($level_total) / [llength $paths]}]
+  set level_max [tcl::mathfunc::max {*}[dict keys $levels]]
+  puts [format "levels       %s, mean %.2f" [join $counts " "] $level_mean]
+  if {$level_max > $core_level_limit} {
+    failure [format "core tree reaches %d levels at a flop, beyond %d" $level_max $core_level_limit]
+  }
+  if {$level_mean > $core_level_mean_limit} {
+    failure [format "core tree levels average %.2f at the flops, beyond %.2f" $level_mean $core_level_mean_limit]
+  }
 
   # mean latency of the flops, split at the end of the trunk and at the input of the leaf
   set parts {trunk branches leaf}
@@ -391,8 +445,239 @@ if {$core_flops ne "" && $clock_port ne "NULL" && [lsearch -exact [lmap stages $
 } else {
   puts ""
   puts "core tree    not traced: a core flop has no cell between it and the clk pin"
+  failure "core tree levels not counted, because the tree is not traced"
 }
 
+set dbu [$block getDbUnitsPerMicron]
+foreach tree {core axi} port {clk axi_clk} {
+  lassign [trace $port] traced_cells($tree) traced_nets($tree) traced_sinks($tree)
+}
+
+# clock wire, routed where the DEF has wires, else the Steiner trees of the placement estimate
+if {![given POWER_SPEF]} {
+  set estimate_scene $typical
+} elseif {![given SPEF]} {
+  set estimate_scene [sta::find_scene ss]
+} else {
+  set estimate_scene ""
+}
+proc half_perimeter {net} {
+  global block dbu
+  set xs {}
+  set ys {}
+  foreach term [[sta::sta_to_db_net $net] getITerms] {
+    set box [[$term getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  foreach term [[sta::sta_to_db_net $net] getBTerms] {
+    set box [$term getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]}]
+}
+set routed 0
+set unrouted 0
+foreach tree {core axi} {
+  foreach item $traced_nets($tree) {
+    if {[[sta::sta_to_db_net [lindex $item 0]] getWire] eq "NULL"} {
+      incr unrouted
+    } else {
+      incr routed
+    }
+  }
+}
+if {$routed && $unrouted} {
+  failure "$unrouted clock nets have no wire in a layout whose other $routed clock nets are routed"
+}
+if {$routed} {
+  set wire_basis "routed in the DEF"
+} elseif {$estimate_scene ne ""} {
+  set wire_basis "Steiner trees of the placement estimate"
+  set wire_unit_cap [est::wire_clk_capacitance $estimate_scene]
+} else {
+  set wire_basis "half-perimeter of each net's cells, no estimate being made"
+}
+proc wire_length {net} {
+  global dbu routed estimate_scene wire_unit_cap
+  set wire [[sta::sta_to_db_net $net] getWire]
+  if {$wire ne "NULL"} {
+    set length 0.0
+    foreach segment [wire_segments $wire] {
+      lassign $segment - x0 y0 x1 y1
+      set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+  }
+  if {$routed} {
+    return 0.0
+  }
+  if {$estimate_scene ne ""} {
+    return [expr {[$net wire_capacitance $estimate_scene max] / $wire_unit_cap * 1e6}]
+  }
+  return [half_perimeter $net]
+}
+
+# core tree by level, from the pin down
+puts ""
+puts "core tree by level, wire $wire_basis"
+puts [format "%-5s %6s %9s  %s" level cells "wire um" masters]
+set level_cells [dict create]
+foreach item $traced_cells(core) {
+  lassign $item cell level
+  dict update level_cells $level masters {
+    dict incr masters [short_master $cell]
+  }
+}
+set level_wire [dict create]
+foreach tree {core axi} {
+  set wire_total($tree) 0.0
+  foreach item $traced_nets($tree) {
+    set length [wire_length [lindex $item 0]]
+    set wire_total($tree) [expr {$wire_total($tree) + $length}]
+    if {$tree eq "core"} {
+      set level [lindex $item 1]
+      dict set level_wire $level [expr {([dict exists $level_wire $level] ? [dict get $level_wire $level] : 0.0) + $length}]
+    }
+  }
+}
+foreach level [lsort -integer [dict keys $level_wire]] {
+  set masters [expr {[dict exists $level_cells $level] ? [dict get $level_cells $level] : {}}]
+  set count [tcl::mathop::+ 0 {*}[dict values $masters]]
+  set names [lmap {master number} [lsort -stride 2 -index 1 -integer -decreasing $masters] {format "%s:%d" $master $number}]
+  puts [format "%-5d %6s %9.1f  %s" $level [expr {$level ? $count : "pin"}] [dict get $level_wire $level] [join $names " "]]
+}
+puts [format "clock wire   core %.1f um in %d nets, axi %.1f um in %d nets, %s" $wire_total(core) \
+  [llength $traced_nets(core)] $wire_total(axi) [llength $traced_nets(axi)] $wire_basis]
+
+# leaf fanout, the core flops that each last cell before a flop drives
+foreach pin $sinks(core_clk) {
+  set core_flop([get_full_name $pin]) 1
+}
+set leaf_loads [dict create]
+foreach item $traced_sinks(core) {
+  lassign $item load driver
+  if {[info exists core_flop([get_full_name $load])]} {
+    dict incr leaf_loads [get_full_name $driver]
+  }
+}
+if {[dict size $leaf_loads] == 0} {
+  puts "leaf fanout  no core flop reached from the clk pin"
+} else {
+  set fanouts [dict values $leaf_loads]
+  set bins {}
+  foreach {low high} {1 1 2 4 5 9 10 19 20 29 30 39 40 1000000} {
+    set count [llength [lmap fanout $fanouts {expr {$fanout >= $low && $fanout <= $high ? 1 : [continue]}}]]
+    lappend bins [format "%s:%d" [expr {$low == $high ? $low : ($high > 1000 ? "$low+" : "$low-$high")}] $count]
+  }
+  puts [format "leaf fanout  %d leaf cells, %s, min %d mean %.1f max %d" [llength $fanouts] [join $bins " "] \
+    [tcl::mathfunc::min {*}$fanouts] [expr {double([tcl::mathop::+ {*}$fanouts]) / [llength $fanouts]}] \
+    [tcl::mathfunc::max {*}$fanouts]]
+}
+
+# clock power at tt on the workload's activity, or on the clocks' own with every gate enabled
+if {[given ACTIVITY]} {
+  # Sign-off's activity file keeps its figures in a namespace of its own, which must exist before it runs.
+  set stream [open $::env(ACTIVITY)]
+  set text [read $stream]
+  close $stream
+  foreach name [lsort -unique [regexp -all -inline {::[A-Za-z_]\w*::} $text]] {
+    namespace eval [string range $name 0 end-2] {}
+  }
+  source $::env(ACTIVITY)
+  set activity_basis "the workload's, from [file tail $::env(ACTIVITY)]"
+} else {
+  foreach tree {core axi} clock {core_clk axi_clk} {
+    set pins {}
+    foreach item $traced_nets($tree) {
+      lassign $item net level driver tree_loads sink_loads
+      if {$level} {
+        lappend pins $driver
+      }
+      lappend pins {*}$tree_loads {*}$sink_loads
+    }
+    if {$pins ne ""} {
+      set_power_activity -pins $pins -density [expr {2.0 / [get_property [get_clocks $clock] period]}] -duty 0.5
+    }
+  }
+  set activity_basis "the clocks' own on every tree pin with every clock gate enabled, an upper bound"
+}
+
+# Activities first, then the cells' own power and report_power's groups, because each kind of query
+# recomputes the power of the whole block after the other.
+set switching_factor [expr {0.5 * $typical_voltage * $typical_voltage}]
+set origins [dict create]
+set tree_pins 0
+foreach tree {core axi} {
+  foreach part {register wire cells} {
+    set power($tree,$part) 0.0
+  }
+  foreach item $traced_nets($tree) {
+    lassign $item net level driver tree_loads sink_loads
+    if {$level == 0} {
+      continue
+    }
+    lassign [get_property $driver activity] density - origin
+    dict incr origins $origin
+    incr tree_pins
+    set rate [expr {$switching_factor * $density}]
+    foreach part {register cells} loads [list $sink_loads $tree_loads] {
+      foreach load $loads {
+        set capacitance [[$load liberty_port] capacitance $typical max]
+        set power($tree,$part) [expr {$power($tree,$part) + $rate * $capacitance}]
+      }
+    }
+    set power($tree,wire) [expr {$power($tree,wire) + $rate * [$net wire_capacitance $typical max]}]
+  }
+}
+foreach tree {core axi} {
+  foreach item $traced_cells($tree) {
+    lassign [sta::instance_power [lindex $item 0] $typical] internal - leakage
+    set power($tree,cells) [expr {$power($tree,cells) + $internal + $leakage}]
+  }
+}
+# report_power's own clock group: design_power lists the total, then the sequential, combinational, clock,
+# macro and pad groups, four figures each
+set group [lindex [sta::design_power $typical] 15]
+set annotated [expr {[dict exists $origins user] ? [dict get $origins user] : 0}]
+if {[given ACTIVITY] && $annotated == 0} {
+  failure "the activity file sets no clock tree driver, so the clock power has no workload basis"
+}
+
+puts ""
+puts "clock power  typical corner, [format %.2f $typical_voltage] V, parasitics $power_parasitics"
+puts "activity     $activity_basis"
+if {[given ACTIVITY]} {
+  set others [lmap {origin count} $origins {expr {$origin eq "user" ? [continue] : "$count $origin"}}]
+  puts "             $annotated of $tree_pins tree drivers set by the file, [join $others {, }]"
+}
+puts [format "%-14s %9s %9s %9s" "mW" core axi both]
+set total 0.0
+foreach part {register wire cells} label {"register pins" wire "tree cells"} {
+  puts [format "%-14s %9.3f %9.3f %9.3f" $label [expr {$power(core,$part) * 1e3}] [expr {$power(axi,$part) * 1e3}] \
+    [expr {($power(core,$part) + $power(axi,$part)) * 1e3}]]
+  set total [expr {$total + $power(core,$part) + $power(axi,$part)}]
+}
+set core_total [expr {$power(core,register) + $power(core,wire) + $power(core,cells)}]
+set axi_total [expr {$power(axi,register) + $power(axi,wire) + $power(axi,cells)}]
+puts [format "%-14s %9.3f %9.3f %9.3f" total [expr {$core_total * 1e3}] [expr {$axi_total * 1e3}] [expr {$total * 1e3}]]
+
+set difference [expr {$group > 0.0 ? abs($total - $group) / $group : 1.0}]
+puts [format "report_power clock group %.3f mW, the split's total %.3f mW, %.3f%% apart" [expr {$group * 1e3}] \
+  [expr {$total * 1e3}] [expr {$difference * 100}]]
+if {$difference > $clock_power_tolerance} {
+  failure [format "the split's clock power, %.3f mW, is %.2f%% from report_power's clock group, %.3f mW, beyond %.2f%%" \
+    [expr {$total * 1e3}] [expr {$difference * 100}] [expr {$group * 1e3}] [expr {$clock_power_tolerance * 100}]]
+}
+if {$total * 1e3 > $clock_power_limit} {
+  failure [format "clock power is %.3f mW at tt %s, beyond %.3f mW" [expr {$total * 1e3}] \
+    [expr {[given ACTIVITY] ? "on the workload" : "as an upper bound"}] $clock_power_limit]
+}
 puts ""
 puts "clock_report: $tree_cells clock buffers and inverters, slow corner, parasitics $parasitics"
 foreach message $failures {
