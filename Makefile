@@ -150,7 +150,8 @@ SIGNOFF_ARGS ?= --record
 SIGNOFF_LOG = $(RESULTS)/signoff/$(DESIGN).log
 SIGNOFF_SPEF = $(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
 # through a variable, so that 'make -n signoff' runs no check and no sign-off
-CHECK_MAKE = $(MAKE) --no-print-directory ROUTED_SPEF=$(SIGNOFF_SPEF) CLOCK_SPEF=$(SIGNOFF_SPEF)
+CHECK_MAKE = $(MAKE) --no-print-directory ROUTED_SPEF=$(SIGNOFF_SPEF) CLOCK_SPEF=$(SIGNOFF_SPEF) \
+  CLOCK_POWER_SPEF=$(SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef CLOCK_ACTIVITY=$(SIGNOFF_DIR)/activity/activity.tcl
 
 # $(1) is run, or skip for the own checks alone
 define signoff_and_checks
@@ -207,15 +208,21 @@ SIGNOFF_DIR := $(RESULTS)/signoff/$(DESIGN)
 ROUTED_SPEF ?= $(or $(wildcard $(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef),$(RESULTS)/checks/layer_rc/$(ROUTED_STAGE)_max.spef)
 # a layout with a tree but no routing is timed on placement estimates
 CLOCK_SPEF ?= $(if $(filter $(ROUTED_LAYOUT),$(CLOCK_LAYOUT)),$(ROUTED_SPEF))
+# Clock power takes sign-off's typical-corner parasitics and workload activity once a whole run has written
+# them for the routed layout, else placement estimates and the clocks' own activity.
+CLOCK_POWER_SPEF ?= $(if $(filter $(ROUTED_LAYOUT),$(CLOCK_LAYOUT)),$(wildcard $(SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef))
+CLOCK_ACTIVITY ?= $(if $(filter $(ROUTED_LAYOUT),$(CLOCK_LAYOUT)),$(wildcard $(SIGNOFF_DIR)/activity/activity.tcl))
 
 $(RESULTS)/checks/layer_rc/%_max.spef: $(RESULTS)/%/$(DESIGN).def checks/layer_rc.py
 	python3 checks/layer_rc.py $< $@ --extract max
 
 # clock trees
-check-clocks: checks/clock_report.tcl $(SDC) $(TECH_FILES) $(CLOCK_SPEF)
+check-clocks: checks/clock_report.tcl checks/clock_tree.tcl $(SDC) $(TECH_FILES) $(CLOCK_SPEF) $(CLOCK_POWER_SPEF) \
+  $(CLOCK_ACTIVITY)
 	@test -n "$(CLOCK_LAYOUT)" || { echo "check-clocks: no layout with a clock tree in $(RESULTS)"; exit 1; }
 	@mkdir -p $(RESULTS)/checks/clock
-	DEF=$(CLOCK_LAYOUT) SPEF=$(CLOCK_SPEF) SDC=$(SDC) TECH_DIR=$(TECH_DIR) \
+	DEF=$(CLOCK_LAYOUT) SPEF=$(CLOCK_SPEF) POWER_SPEF=$(CLOCK_POWER_SPEF) ACTIVITY=$(CLOCK_ACTIVITY) SDC=$(SDC) \
+	  TECH_DIR=$(TECH_DIR) \
 	  openroad -no_splash -no_init -exit checks/clock_report.tcl > $(RESULTS)/checks/clock/report.log 2>&1; \
 	  status=$$?; sed -n '/^clock  *kind/,$$p' $(RESULTS)/checks/clock/report.log | grep -v '^\[' ; exit $$status
 
