@@ -226,7 +226,7 @@ check-clocks: checks/clock_report.tcl checks/clock_tree.tcl $(SDC) $(TECH_FILES)
 	  openroad -no_splash -no_init -exit checks/clock_report.tcl > $(RESULTS)/checks/clock/report.log 2>&1; \
 	  status=$$?; sed -n '/^clock  *kind/,$$p' $(RESULTS)/checks/clock/report.log | grep -v '^\[' ; exit $$status
 
-test-check-clocks: $(TECH_FILES)
+test-check-clocks: $(TECH_FILES) checks/clock_report.tcl checks/clock_tree.tcl
 	@mkdir -p $(RESULTS)/checks/clock_case
 	@if DEF=tests/cases/clock_offset.def SDC=tests/cases/clock_offset.sdc TECH_DIR=$(TECH_DIR) \
 	    openroad -no_splash -no_init -exit checks/clock_report.tcl > $(RESULTS)/checks/clock_case/report.log 2>&1; then \
@@ -234,6 +234,19 @@ test-check-clocks: $(TECH_FILES)
 	fi
 	@grep -q 'FAIL the trees stand' $(RESULTS)/checks/clock_case/report.log
 	@echo "clock_report fails on tests/cases/clock_offset.def as expected"
+	@if DEF=tests/cases/clock_deep.def SDC=tests/cases/clock_deep.sdc TECH_DIR=$(TECH_DIR) CLOCK_POWER_LIMIT=0.2 \
+	    openroad -no_splash -no_init -exit checks/clock_report.tcl > $(RESULTS)/checks/clock_case/deep.log 2>&1; then \
+	  echo "clock_report passed a deep, late and uneven tree, a slow SRAM clock pin and a clock that it does not trace"; \
+	  exit 1; \
+	fi
+	@grep -q "FAIL core flops' mean clock arrival is .* beyond 3.000 ns" $(RESULTS)/checks/clock_case/deep.log
+	@grep -q "FAIL core flops' arrivals spread over .* beyond 0.500 ns" $(RESULTS)/checks/clock_case/deep.log
+	@grep -q 'FAIL core tree reaches 14 levels at a flop, beyond 10' $(RESULTS)/checks/clock_case/deep.log
+	@grep -q 'FAIL core tree levels average .* beyond 9.00' $(RESULTS)/checks/clock_case/deep.log
+	@grep -q 'FAIL SRAM clock pin slew is .* at u_macro/clk0, beyond 0.150 ns' $(RESULTS)/checks/clock_case/deep.log
+	@grep -q "FAIL the split's clock power, .* from report_power's clock group" $(RESULTS)/checks/clock_case/deep.log
+	@grep -q 'FAIL clock power is .* beyond 0.200 mW' $(RESULTS)/checks/clock_case/deep.log
+	@echo "clock_report fails on tests/cases/clock_deep.def as expected, the power bound lowered to 0.2 mW"
 
 # hand-off views loaded as the chip loads them, against sign-off's slack report
 VIEWS_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
