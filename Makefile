@@ -96,6 +96,7 @@ KLAYOUT_VERSION = $(PYTHON_EXE) -c 'import klayout; print("klayout", klayout.__v
 gds: $(RESULTS)/final/$(DESIGN).gds
 
 final: gds $(RESULTS)/final/$(DESIGN).png
+	@$(MAKE) --no-print-directory clock-tree-picture CLOCK_LAYOUT=$(RESULTS)/eco/$(DESIGN).def
 
 $(RESULTS)/final/inputs.sha256: FORCE $(RESULTS)/eco/$(DESIGN).def flow/lib/gds.py flow/settings/common.tcl
 	$(call hash_inputs,$(KLAYOUT_VERSION),$(TECH_DIR)/*.lef)
@@ -225,6 +226,20 @@ check-clocks: checks/clock_report.tcl checks/clock_tree.tcl $(SDC) $(TECH_FILES)
 	  TECH_DIR=$(TECH_DIR) \
 	  openroad -no_splash -no_init -exit checks/clock_report.tcl > $(RESULTS)/checks/clock/report.log 2>&1; \
 	  status=$$?; sed -n '/^clock  *kind/,$$p' $(RESULTS)/checks/clock/report.log | grep -v '^\[' ; exit $$status
+
+# Picture of the core clock tree over the floorplan, from the latest layout with a tree. It is drawn anew on
+# every call and, like check-clocks, never builds a layout stage. 'make final' draws it from the ECO layout.
+.PHONY: clock-tree-picture
+clock-tree-picture: checks/clock_tree_picture.tcl checks/clock_tree.tcl checks/clock_tree_picture.py $(SDC) $(TECH_FILES)
+	@test -n "$(CLOCK_LAYOUT)" || { echo "clock-tree-picture: no layout with a clock tree in $(RESULTS)"; exit 1; }
+	@mkdir -p $(RESULTS)/checks/clock
+	DEF=$(CLOCK_LAYOUT) SDC=$(SDC) TECH_DIR=$(TECH_DIR) GEOMETRY=$(RESULTS)/checks/clock/clock-tree.txt \
+	  openroad -no_splash -no_init -exit checks/clock_tree_picture.tcl > $(RESULTS)/checks/clock/clock-tree.log 2>&1 \
+	  || { tail $(RESULTS)/checks/clock/clock-tree.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) checks/clock_tree_picture.py $(RESULTS)/checks/clock/clock-tree.txt \
+	  $(RESULTS)/checks/clock/clock-tree.png --title "core clock tree of $(CLOCK_LAYOUT)" \
+	  >> $(RESULTS)/checks/clock/clock-tree.log 2>&1 || { tail $(RESULTS)/checks/clock/clock-tree.log; exit 1; }
+	@grep '^clock_tree_picture:' $(RESULTS)/checks/clock/clock-tree.log
 
 test-check-clocks: $(TECH_FILES) checks/clock_report.tcl checks/clock_tree.tcl
 	@mkdir -p $(RESULTS)/checks/clock_case
