@@ -98,3 +98,70 @@ One mutant of the sign-off draw survives: a reload of the AXI slave's held write
 The slave raises its ready outputs only when idle and hands each accepted write to the register table at the next
 ``axi_clk`` edge, so a reload can never reach an output under the valid/ready rules of the interface
 specification.
+
+Clock trees
+-----------
+
+The clock report (``make check-clocks``) reads the latest layout with a clock tree and times it in functional
+mode at ss, 1.60 V, 100 C with propagated clocks. A routed layout is timed on sign-off's slow-corner extraction,
+and a layout with a tree but no routing on placement estimates. The report fails with one ``clock_report: FAIL``
+line for each bound that the layout misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - corner
+     - bound
+   * - mean clock arrival of the core flops
+     - ss
+     - at most 3.0 ns
+   * - spread of the core flops' arrivals, latest less earliest
+     - ss
+     - at most 0.5 ns
+   * - levels of the core tree at the flops (cells between the ``clk`` pin and a flop, clock gates included)
+     - 
+     - at most 10, mean at most 9
+   * - mean arrival of the core crossing registers less that of the AXI crossing registers
+     - ss
+     - within 0.1 ns
+   * - slew at the SRAM clock pins
+     - ss
+     - at most 0.15 ns
+   * - clock network power on the workload at 80 MHz
+     - tt, 1.80 V, 25 C
+     - at most 10.4 mW
+
+Both trees are traced from their pins. A load whose every output is in the clock network is a tree cell, so
+clock gates count as tree cells and levels, and every other load is a sink. Beside the timing figures and the
+latest flop's branch, the report prints the core tree's cells and masters by level (level 1 is driven by the
+``clk`` pin), the clock wire of each tree and of each core level, and the leaf fanout, which is the number of
+core flops that each last cell before a flop drives, as a histogram with its minimum, mean and maximum. Clock
+wire is the routed length in the DEF, or on an unrouted layout the length of the placement estimate's Steiner
+trees (its wire capacitance over the clock layers' capacitance per micron).
+
+Clock power is taken at tt on sign-off's typical-corner extraction and the workload's activity once a whole
+sign-off run has written them for the routed layout. Otherwise it rests on placement estimates and on each
+clock's own activity at every tree pin with every clock gate enabled, and the report labels it an upper bound.
+It is split into the register pins (switching of the sinks' pin capacitance), the wire (switching of the clock
+nets' wire capacitance) and the tree cells (internal and leakage power of the buffers, inverters and clock gates
+and the switching of their inputs). The nets driven by the ``clk`` and ``axi_clk`` pins are left out, because
+the timer counts no switching power for a net that a port drives. The split's total must lie within 0.1% of
+the timer's own clock-network group, which sums the same figures, so a difference means that the traces miss a
+cell that the timer counts, such as a tree on a clock of its own. On release 1.2's routed block, with
+sign-off's extraction and activity, both give 11.606 mW, the figure that sign-off records as its clock power.
+
+``make test-check-clocks`` runs the report on two test layouts and requires each listed failure.
+``tests/cases/clock_offset.def`` holds trees that stand apart at the crossing. ``tests/cases/clock_deep.def``
+holds a chain of fourteen small buffers with one flop near the pin, an SRAM clock pin driven over about a
+millimetre of wire and a third clock that the report does not trace. It fails the mean, spread, level, level
+mean, SRAM clock slew and power agreement checks, and the power bound once ``CLOCK_POWER_LIMIT`` lowers it to
+0.2 mW, because a layout that small draws well below 10.4 mW.
+
+``make clock-tree-picture`` draws the core tree of the latest layout with a tree over its floorplan, each
+cell and net coloured by level, with routed wires where the DEF has them and otherwise lines from each driver
+to its loads. ``make final`` draws it from the ECO layout. The picture below was drawn by
+``make clock-tree-picture`` from the routed block of release 1.2.
+
+.. image:: ../runs/clock-tree.png
+   :width: 600
