@@ -60,7 +60,7 @@ $(RESULTS)/cts/$(DESIGN).odb: $(RESULTS)/cts/inputs.sha256
 	@$(REPORT_TIME)
 
 # routing
-ROUTE_SCRIPTS := flow/settings/common.tcl flow/settings/scan.tcl flow/settings/repair.tcl flow/settings/route.tcl \
+ROUTE_SCRIPTS := flow/settings/common.tcl flow/settings/scan.tcl flow/settings/clock.tcl flow/settings/repair.tcl flow/settings/route.tcl \
   flow/lib/corners.tcl flow/lib/hooks.tcl $(LAYOUT_HOOKS) flow/lib/route.tcl
 
 $(RESULTS)/route/inputs.sha256: FORCE $(RESULTS)/cts/$(DESIGN).odb $(SDC) $(TECH_FILES) $(ROUTE_SCRIPTS)
