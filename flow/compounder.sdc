@@ -74,10 +74,19 @@ source /opt/signoff/sdc.tcl
 # With both layout corners loaded, setup takes the slow corner's share and hold the fast corner's.
 # All is measured before the first port delay, because a timing update between an output's -max and
 # -min would find the new -max beside the -min of an earlier reading.
+# A session names its corners slow and fast (the flow), ss and tt (the clock report) or has one (sign-off).
+proc corner_mean {clock corners} {
+  foreach corner $corners {
+    if {![catch {mean_clock_arrival $clock $corner} mean]} {
+      return $mean
+    }
+  }
+  error "no corner of $corners in this session: $mean"
+}
 foreach clock {core_clk axi_clk} {
   set port_reference($clock) [at_mean_arrival $clock]
-  set setup_share($clock) [expr {$derate * [mean_clock_arrival $clock slow]}]
-  set hold_share($clock) [expr {$derate * [mean_clock_arrival $clock fast]}]
+  set setup_share($clock) [expr {$derate * [corner_mean $clock {slow ss}]}]
+  set hold_share($clock) [expr {$derate * [corner_mean $clock {fast ff tt}]}]
 }
 
 proc set_output_budget {clock budget ports} {
