@@ -214,7 +214,7 @@ CLOCK_SPEF ?= $(if $(filter $(ROUTED_LAYOUT),$(CLOCK_LAYOUT)),$(ROUTED_SPEF))
 CLOCK_POWER_SPEF ?= $(if $(filter $(ROUTED_LAYOUT),$(CLOCK_LAYOUT)),$(wildcard $(SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef))
 CLOCK_ACTIVITY ?= $(if $(filter $(ROUTED_LAYOUT),$(CLOCK_LAYOUT)),$(wildcard $(SIGNOFF_DIR)/activity/activity.tcl))
 
-$(RESULTS)/checks/layer_rc/%_max.spef: $(RESULTS)/%/$(DESIGN).def checks/layer_rc.py
+$(RESULTS)/checks/layer_rc/%_max.spef: $(RESULTS)/%/$(DESIGN).def $(RESULTS)/%/$(DESIGN).odb checks/layer_rc.py
 	python3 checks/layer_rc.py $< $@ --extract max
 
 # clock trees

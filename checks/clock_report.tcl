@@ -48,6 +48,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_case_analysis 0 [get_ports $test_ports]
 source $tech_dir/$tech_layer_rc
+# the tree's nets keep the clock rule, whose capacitance the estimates take at both corners
+source $tech_dir/clock_rule.tcl
+lassign [dict get $clock_rule_rc max] capacitance resistance
+set_wire_rc -clock -capacitance $capacitance -resistance $resistance
 proc given {name} {
   return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
 }
