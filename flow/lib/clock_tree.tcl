@@ -12,8 +12,26 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# an input pin as {iterm x y capacitance}, capacitance in pF at the slow corner
 proc sink_entry {iterm} {
-  return [list $iterm {*}[pin_centre $iterm]]
+  global pin_capacitance
+  set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  if {![info exists pin_capacitance($key)]} {
+    set pin_capacitance($key) [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+  }
+  return [list $iterm {*}[pin_centre $iterm] $pin_capacitance($key)]
+}
+
+# pins and wire of a group, the wire as a Steiner estimate over its box at the clock rule's capacitance
+proc group_load {entries} {
+  global clock_rule_rc
+  lassign [bounding_box $entries] left bottom right top
+  set pins 0.0
+  foreach entry $entries {
+    set pins [expr {$pins + [lindex $entry 3]}]
+  }
+  set wire [expr {0.75 * sqrt([llength $entries] * ($right - $left) * ($top - $bottom)) + 0.5 * ($right - $left + $top - $bottom)}]
+  return [expr {$pins + $wire * [lindex [dict get $clock_rule_rc max] 0]}]
 }
 
 proc bounding_box {entries} {
@@ -23,23 +41,23 @@ proc bounding_box {entries} {
     [tcl::mathfunc::max {*}$ys]]
 }
 
-# Entries {iterm x y} split across the longer side of their box until a group holds at most $size entries
-# and its box measures at most $span um in half perimeter. Each cut leaves the first half a whole number of
-# full groups, so that groups come out near $size.
-proc split_sinks {entries size span} {
+# Entries split across the longer side of their box until a group holds at most $size entries, its box
+# measures at most $span um in half perimeter and its load is at most $load pF. Each cut by count leaves the
+# first half a whole number of full groups, so that groups come out near $size.
+proc split_sinks {entries size span load} {
   set count [llength $entries]
   lassign [bounding_box $entries] left bottom right top
   set width [expr {$right - $left}]
   set height [expr {$top - $bottom}]
-  if {$count <= 1 || ($count <= $size && $width + $height <= $span)} {
+  if {$count <= 1 || ($count <= $size && $width + $height <= $span && [group_load $entries] <= $load)} {
     return [list $entries]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $entries]
   set groups [expr {max(2, int(ceil(double($count) / $size)))}]
   set cut [expr {max(1, int(round(double($count) * ($groups / 2) / $groups)))}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
-    [split_sinks [lrange $sorted $cut end] $size $span]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size $span $load] \
+    [split_sinks [lrange $sorted $cut end] $size $span $load]]
 }
 
 # a driver at the centre of the group, its output on a new clock net to the group's pins
@@ -67,20 +85,63 @@ proc place_driver {master name group} {
   set y [expr {round(($bottom + $top) / 2.0 * $dbu - $height / 2.0)}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  return [list $input [expr {double($x + $width / 2.0) / $dbu}] [expr {double($y + $height / 2.0) / $dbu}]]
+  return [sink_entry $input]
 }
 
 # one level of drivers over the entries, named TREE_LEVEL_N
-proc drive_level {tree level master size span entries} {
+proc drive_level {tree level master size span load entries} {
   global clock_tree_nets
   set drivers {}
-  foreach group [split_sinks $entries $size $span] {
+  foreach group [split_sinks $entries $size $span $load] {
     set names [dict get $clock_tree_nets $tree $level]
     set name ${tree}_${level}_[llength $names]
     dict set clock_tree_nets $tree $level [lappend names $name]
     lappend drivers [place_driver $master $name $group]
   }
   return $drivers
+}
+
+# Each driver below the root moves to the point of its loads' box nearest its own driver, from the top
+# down. The bottom-up grouping leaves a driver at the centre of its loads, which can send the wire from its
+# driver across the group and back.
+proc pull_toward_drivers {root_inst tree_masters} {
+  global dbu
+  set queue [list $root_inst]
+  while {$queue ne ""} {
+    set driver [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set output ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "" || $output eq "NULL"} {
+      continue
+    }
+    lassign [pin_centre [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]] x y
+    foreach load [net_loads $output] {
+      set inst [$load getInst]
+      if {[[$inst getMaster] getName] ni $tree_masters} {
+        continue
+      }
+      set below {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set below [lmap pin [net_loads [$iterm getNet]] {sink_entry $pin}]
+        }
+      }
+      if {$below eq ""} {
+        continue
+      }
+      lassign [bounding_box $below] left bottom right top
+      set to_x [expr {min(max($x, $left), $right)}]
+      set to_y [expr {min(max($y, $bottom), $top)}]
+      $inst setLocation [expr {round($to_x * $dbu - [[$inst getMaster] getWidth] / 2.0)}] \
+        [expr {round($to_y * $dbu - [[$inst getMaster] getHeight] / 2.0)}]
+      lappend queue $inst
+    }
+  }
 }
 
 # the input pins on a net, and the net's port
@@ -91,13 +152,13 @@ proc net_loads {net} {
 # levels applied in turn to the entries
 proc drive_levels {tree levels entries} {
   foreach level $levels {
-    lassign $level name master size span
-    set entries [drive_level $tree $name $master $size $span $entries]
+    lassign $level name master size span load
+    set entries [drive_level $tree $name $master $size $span $load $entries]
   }
   return $entries
 }
 
-# A tree under a clock port. $levels lists {name master size span} from the leaves up. Registers get the
+# A tree under a clock port. $levels lists {name master size span load} from the leaves up. Registers get the
 # leaves, and the SRAM clock buffers stand beside the leaves. Each clock gate gets the levels of the first
 # entry of $gate_classes {registers level levels} that it has the registers for, over its own registers, and
 # then stands among the loads of the tree's level named there, or of the root. The root at $root_at is the
@@ -184,5 +245,8 @@ proc build_clock_tree {tree port levels gate_classes gate_masters root_master ro
     $inst setLocation [expr {round($x * $dbu - [[$inst getMaster] getWidth] / 2.0)}] \
       [expr {round($y * $dbu - [[$inst getMaster] getHeight] / 2.0)}]
   }
+  set tree_masters [lsort -unique [concat [lmap level $levels {lindex $level 1}] [dict values $gate_masters] \
+    {*}[lmap class $gate_classes {lmap level [lindex $class 2] {lindex $level 1}}]]]
+  pull_toward_drivers [[lindex $root 0] getInst] $tree_masters
   return [dict get $clock_tree_nets $tree]
 }

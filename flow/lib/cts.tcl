@@ -39,6 +39,13 @@ detailed_placement
 # The core root stands at the band end of the channel that carries the clk pin, the AXI root among its
 # registers, where the delay buffers that balance the two trees go in later.
 source $flow_dir/lib/clock_tree.tcl
+
+# The tree's nets keep a spacing rule, whose capacitance the estimates and the grouping take.
+source $tech_dir/clock_rule.tcl
+foreach {corner rules} {slow max fast min} {
+  lassign [dict get $clock_rule_rc $rules] capacitance resistance
+  set_wire_rc -corner $corner -clock -capacitance $capacitance -resistance $resistance
+}
 set macro_bottom [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -71,12 +78,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# spacing rule on the tree's nets, and its capacitance in the estimates
-source $tech_dir/clock_rule.tcl
-foreach {corner rules} {slow max fast min} {
-  lassign [dict get $clock_rule_rc $rules] capacitance resistance
-  set_wire_rc -corner $corner -clock -capacitance $capacitance -resistance $resistance
-}
+# spacing rule on the tree's nets
 create_ndr -name clock_rule -spacing $clock_rule_spacing
 foreach tree [list $core_nets $axi_nets] {
   dict for {level names} $tree {

@@ -1,5 +1,5 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach part {common scan repair route} {
+foreach part {common scan clock repair route} {
   source $flow_dir/settings/$part.tcl
 }
 source $flow_dir/lib/corners.tcl
@@ -40,6 +40,23 @@ foreach net [$block getNets] {
 }
 keep_nets_on_layers $long_nets $long_net_layers
 puts "route: [llength $long_nets] nets of $long_net_length um or more kept to $long_net_layers"
+
+# The tree's nets above the leaves keep to the clock layers, where their wire has a fifth of met1's
+# resistance. Left free, a third of their wire ran on met1. The leaves stay free, since with them kept too the
+# detailed route ended with 2,140 violations.
+set tree_masters [concat [cell_list $tech_clock_cells] [dict values $clock_gate_masters]]
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}}]
+  if {$loads ne "" && [llength [lmap master $loads {expr {$master in $tree_masters ? [continue] : $master}}]] == 0} {
+    lappend clock_nets [$net getName]
+  }
+}
+keep_nets_on_layers $clock_nets $clock_layers
+puts "route: [llength $clock_nets] clock nets kept to $clock_layers"
 
 # spacing rule of the technology set-up, on the layers that the settings name
 if {$rule_net_layers ne ""} {
