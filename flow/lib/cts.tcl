@@ -95,20 +95,37 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# leaves sized by their slew
-set resized 0
-foreach tree [list $core_nets $axi_nets] {
-  foreach name [dict get $tree leaf] {
-    set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
-    set inst [$block findInst ${name}_buffer]
-    if {max([get_property $driver slew_max_rise], [get_property $driver slew_max_fall]) > $clock_leaf_slew
-        && [dict exists $clock_leaf_large [[$inst getMaster] getName]]} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $clock_leaf_large [[$inst getMaster] getName]]]
-      incr resized
+# Leaves and mid buffers start at the smallest size of the ladder and step up while their slew at ss passes
+# their level's bound, which keeps each cell no larger than its load asks.
+set resized [dict create]
+foreach {level bound} $clock_sized_levels {
+  foreach tree [list $core_nets $axi_nets] {
+    if {![dict exists $tree $level]} continue
+    foreach name [dict get $tree $level] {
+      [$block findInst ${name}_buffer] swapMaster [[ord::get_db] findMaster [lindex $clock_size_ladder 0]]
     }
   }
 }
-puts "cts: $resized leaves resized up"
+foreach master [lrange $clock_size_ladder 1 end] {
+  estimate_parasitics -placement
+  set swaps {}
+  foreach {level bound} $clock_sized_levels {
+    foreach tree [list $core_nets $axi_nets] {
+      if {![dict exists $tree $level]} continue
+      foreach name [dict get $tree $level] {
+        set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+        if {max([get_property $driver slew_max_rise], [get_property $driver slew_max_fall]) > $bound} {
+          lappend swaps ${name}_buffer
+        }
+      }
+    }
+  }
+  foreach inst $swaps {
+    [$block findInst $inst] swapMaster [[ord::get_db] findMaster $master]
+  }
+  dict set resized $master [llength $swaps]
+}
+puts "cts: leaves and mid buffers stepped up: $resized"
 estimate_parasitics -placement
 
 # The builder may leave the AXI tree far ahead of the core tree, while every path between them is timed in

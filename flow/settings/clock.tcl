@@ -1,33 +1,34 @@
 # clock trees
-# Each level is {name master size span}: a driver per group of at most size loads within span um (half
-# perimeter), from the leaves up. The core tree has inverters at the root, top, quad and branch levels and
-# buffers below, so every register and every clock gate sees the clock uninverted.
+# Each level is {name master size span load}: a driver for each group of at most size loads within span um
+# (half perimeter) and load pF (pins and estimated wire), from the leaves up. The root, top, quad and branch
+# levels are inverters and the mid and leaf levels buffers, so every register and every clock gate sees the
+# clock uninverted. A span or load of 100000 or 10 bounds nothing.
 set clock_root_buffer sky130_fd_sc_hd__clkinv_16
 set clock_axi_root_buffer sky130_fd_sc_hd__clkbuf_16
 # above the top edge of the south macro row, clear of its 10 um halo
 set clock_root_offset 18.0
 set clock_core_levels {
-  {leaf sky130_fd_sc_hd__clkbuf_8 24 400}
-  {mid sky130_fd_sc_hd__clkbuf_16 6 100000}
-  {branch sky130_fd_sc_hd__clkinv_16 4 100000}
-  {quad sky130_fd_sc_hd__clkinv_16 9 100000}
-  {top sky130_fd_sc_hd__clkinv_16 16 100000}
+  {leaf sky130_fd_sc_hd__clkbuf_8 24 400 10}
+  {mid sky130_fd_sc_hd__clkbuf_16 6 500 10}
+  {branch sky130_fd_sc_hd__clkinv_8 4 1200 10}
+  {quad sky130_fd_sc_hd__clkinv_16 9 100000 10}
+  {top sky130_fd_sc_hd__clkinv_16 16 100000 10}
 }
 set clock_axi_levels {
-  {leaf sky130_fd_sc_hd__clkbuf_8 24 400}
+  {leaf sky130_fd_sc_hd__clkbuf_8 24 400 10}
 }
 # A gate of 200 registers or more is driven by the top inverter, beside the quad inverters, and drives one
-# buffer beside it, which drives the gate's leaves. A smaller gate is driven by a branch inverter and drives
-# its leaves. A gated register is then about as far in delay from the pin as the others, and every gate sees
-# the clock uninverted.
+# buffer beside it, which drives the gate's leaves. Its registers are spread over up to 470 x 1,000 um, so its
+# leaves may span 600 um. A smaller gate is driven by a branch inverter and drives its leaves.
 set clock_gate_classes {
-  {200 top {{leaf sky130_fd_sc_hd__clkbuf_16 24 600} {mid sky130_fd_sc_hd__clkbuf_16 100 100000}}}
-  {0 branch {{leaf sky130_fd_sc_hd__clkbuf_8 24 400}}}
+  {200 top {{leaf sky130_fd_sc_hd__clkbuf_8 24 600 10} {mid sky130_fd_sc_hd__clkbuf_16 100 100000 10}}}
+  {0 branch {{leaf sky130_fd_sc_hd__clkbuf_8 24 400 10}}}
 }
 set clock_gate_masters {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_4}
-# leaves whose slew at ss passes this take the larger buffer
-set clock_leaf_slew 0.25
-set clock_leaf_large {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+# Leaves and mid buffers take the smallest size of the ladder that keeps their slew at ss within their
+# level's bound on the estimates. The leaves' 0.22 ns keeps the registers under sign-off's 0.15 ns at typical.
+set clock_size_ladder {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_sized_levels {leaf 0.22 mid 0.30}
 # levels whose nets keep the spacing rule
 set clock_rule_levels {leaf mid branch quad top root}
 
