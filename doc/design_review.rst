@@ -148,3 +148,109 @@ run records.
      - moderate
      - START is refused with SLVERR and sets START_REFUSED.
      - ``+test=midframe``
+
+Clock tree plan
+---------------
+
+The clock tree plan in *Specification*, section Clock trees, was reviewed by one reviewer who had no part in it and
+had only the requirements and the plan, with the kit's Liberty and extraction rules for numbers. The reviewer
+worked the cases below and reported T1 to T14, the cases that held among them. The plan as specified carries the
+fixes given here. The figures of the built tree are those of record clock-tree-1 and the release record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - T1
+     - At ff the AXI delay chain and the core tree scale alike (a ``clkbuf_2`` by 2.86 from ss to ff, the core paths
+       by 2.66 to 2.85), so the chain balanced at ss leaves the crossing means 0.02 ns later to 0.09 ns earlier
+       at ff, inside the 0.1 ns bound.
+     - none (held)
+     - None. The ECO stage balances at ss only, so the offset at ff is not measured by the flow.
+     - Sign-off's hold check at ff on the paths between the clocks
+   * - T2
+     - The 11 to 13 ``clkbuf_2`` of the AXI chain put the AXI registers 13 to 15 cells from their pin, above the
+       core tree's bound of 10 levels.
+     - minor
+     - None. The bound is the core tree's. The chain could be built of fewer, slower stages (``clkbuf_1`` with a
+       load), which was not tried.
+     - The clock report (AXI arrivals and the crossing offset)
+   * - T3
+     - With the means balanced, single crossing register pairs stand up to about 0.4 ns apart at ss and 0.28 ns
+       at ff, so a direct path from an AXI register to a late core register needs data delay for hold.
+     - minor
+     - Hold repair covers such paths. Setup has over 11 ns on them.
+     - Sign-off's hold check at ss and ff on the paths between the clocks
+   * - T4
+     - The clock gates see the clock uninverted. Their clock arrives about 1 ns before the registers that
+       launch the enable, which leaves the enable logic about 8.5 ns at ss and over 2 ns of hold.
+     - none (held)
+     - None
+     - Sign-off's gating checks at ss and ff
+   * - T5
+     - A large gate's buffer drives 15 leaves over 470 x 1,000 um, about 0.36 pF with a 0.56 ns slew at ss, and its
+       leaves of 24 registers within 600 um carry about 0.21 pF, over the leaf slew bound even on ``clkbuf_16``.
+     - serious
+     - Leaves step up to ``clkbuf_16`` by their slew, and the SDC's 0.75 ns binds every clock net in the ECO's
+       repair. The leaves were left at 600 um.
+     - Sign-off's clocks check (register clock pin slew at typical) and electrical check
+   * - T6
+     - A leaf swapped at 0.25 ns at ss reaches 0.160 to 0.166 ns at typical, over sign-off's 0.15 ns.
+     - serious
+     - The leaf bound is 0.22 ns at ss.
+     - Sign-off's clocks check (register clock pin slew at typical)
+   * - T7
+     - The plan's own estimate (mean 3.06 ns, 2.70 to 3.53 ns) already missed the mean and spread bounds, and
+       the gated registers stood 0.8 ns from the ungated ones.
+     - serious
+     - Every driver moves to the point of its loads' box nearest its own driver, and the mid and branch groups
+       are bounded in span. The spread bound stays missed (record clock-tree-1).
+     - The clock report on sign-off's extraction (mean, spread)
+   * - T8
+     - Groups by count give unequal loads: a quad inverter with 9 branches against one with 3 differs by 0.68 ns,
+       a sparse mid buffer against a dense one by 0.28 ns.
+     - serious
+     - Mid groups are bounded to 500 um and branch groups to 1,200 um. Groups can also be bounded by load, which
+       the trials of record clock-tree-1 found no better.
+     - The clock report on sign-off's extraction (spread)
+   * - T9
+     - The SRAM clock buffer keeps the pin under 0.15 ns at ss while the pin's capacitance is under about
+       40 fF.
+     - none (held)
+     - None
+     - The clock report's SRAM clock pin bound, sign-off's electrical check
+   * - T10
+     - The spacing rule fits beside the met4 straps, but if the router keeps only the 0.30 um spacing to supply
+       wires, a met4 clock run beside a strap has 38% more capacitance than the estimate.
+     - minor
+     - None. Whether the router keeps the rule's spacing to the straps was not checked.
+     - Not covered
+   * - T11
+     - The estimate's single capacitance averaged over met3 and met4 reads met3 runs about 9% low.
+     - minor
+     - None. The clock stage's estimate takes no layer direction.
+     - Not covered
+   * - T12
+     - On the reviewer's model the always-clocked tree alone takes 11.0 mW at tt, over the 10.4 mW bound, most
+       of it in the ungated leaves.
+     - serious
+     - Leaves and mid buffers take the smallest size that meets their slew bound. The figure on the workload is
+       that of the release record.
+     - The clock report's power bound on sign-off's typical extraction and activity
+   * - T13
+     - The upper levels' slews are 0.56 to 0.87 ns at ss on the reviewer's model, and the plan bounded only the
+       leaves.
+     - minor
+     - The mid buffers' slew is bounded at 0.30 ns at ss, and every clock net is held to the SDC's 0.75 ns.
+     - Sign-off's electrical check
+   * - T14
+     - Every core register is five or six cells from the pin, and a bank gate drives its two leaves within its
+       limits.
+     - none (held)
+     - None
+     - The clock report (levels)

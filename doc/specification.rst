@@ -231,13 +231,83 @@ them related. There is no synchronizer between the domains. Every path between t
 timed in one core period. The two pins may differ by at most 100 ps in arrival, and the constraints add this to
 the uncertainty between the clocks (0.05 + 0.1 and 0.375 + 0.1 ns).
 
-The two trees are balanced against each other at the crossing, so that the pins' own offset is the only one that
-paths between the clocks see. The core tree is built from the south-centre pin with leaf clusters of up to 40
-registers within 120 um and a register slew of at most 0.22 ns at ss. The AXI tree is small and early, so a chain of
-``clkbuf_2`` delay buffers at its root brings the mean clock arrival of its crossing registers to that of the core
-crossing registers. The tree step sets the chain's length on placement estimates. The ECO stage measures the two
-means at ss on extracted wires in every round, removes or adds buffers while they stand more than 0.05 ns apart,
-and then trims the first buffer's size. The clock report holds them within 0.1 ns, the pins' own limit.
+Clock trees
+~~~~~~~~~~~
+
+The core tree is placed level by level by the clock stage's own script, from where the registers, clock gates and
+macro clock pins stand. Each level groups the inputs of the level below by bisection across the longer side of
+their bounding box, into groups of at most a set count within a set span (half perimeter), and places one driver
+at the centre of each group's box. Then, from the root down, every driver moves to the point of its loads' box
+nearest its own driver, so that no wire runs from a driver across its group and back. Legalization moves each
+driver to the nearest free site.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - drives
+   * - root
+     - ``clkinv_16``
+     - the top inverter
+   * - top
+     - ``clkinv_16``
+     - the quad inverters, and the 11 clock gates of 200 registers or more
+   * - quad
+     - ``clkinv_16``
+     - up to 9 branch inverters
+   * - branch
+     - ``clkinv_16``
+     - up to 4 mid buffers within 1,200 um, and the 16 bank clock gates
+   * - mid
+     - ``clkbuf_16``
+     - up to 6 leaves or SRAM clock buffers within 500 um
+   * - leaf
+     - ``clkbuf_8``, or ``clkbuf_16`` where the slew at ss passes 0.22 ns
+     - up to 24 registers within 400 um
+
+The ``clk`` pin stands in the 60 um channel between S1 and S2. The port's driver takes 510 um of wire up the
+channel to the root inverter, which stands 18 um above the top edge of the south macro row, clear of its halo, at
+the pin's x. Four inverters stand above every mid buffer and every clock gate, so each register and each gate
+sees the clock uninverted. Every core register is five or six cells from the pin.
+
+A clock gate of 200 registers or more (the eight angle gates of the register table, the sequencer's and the two
+coordinate generators' gates, 3,337 registers) drives one ``clkbuf_16`` beside it, which drives leaves of up to 24
+registers within 600 um. These registers are spread over up to 470 by 1,000 um and mixed with each other's, so
+their leaves are wider than the others. The gate stands at the centre of its buffer's loads and is driven by the
+top inverter, so that the gate and its buffer take the places of a quad and a branch inverter. A bank gate (32
+registers along a bank's read edge) stands among the mid buffers and drives its two leaves. Every gate is swapped
+from ``sdlclkp_1`` to ``sdlclkp_4``, which drives a buffer's input in about 0.5 ns at ss. Its clock arrives
+about 1 ns before the registers that launch its enable, which leaves the enable logic over 8 ns at ss.
+
+A leaf's 24 registers load it with about 0.045 pF of clock pins and up to about 0.1 pF of wire. The clock stage
+measures each leaf's slew at ss on its estimates and swaps a leaf past 0.22 ns to ``clkbuf_16``, which keeps the
+registers under sign-off's 0.15 ns at typical. The SRAM clock buffers stand among the leaves.
+
+Clock nets have a non-default rule of the layers' own width (0.30 um) and one free track of spacing on each side
+(met3 1.06 um, met4 1.54 um). The spacing takes about a third of the capacitance off a wire with two neighbours,
+which is power that every cycle spends. The nets above the leaves are kept to met3 and met4, whose resistance
+(0.23 ohm/um) is a fifth of met1's, so a 1 mm branch with 0.2 pF adds under 0.05 ns. Wider wires would add
+capacitance for resistance that these layers do not need. The leaf nets keep the rule on every layer but are not
+kept off met1 and met2, because detailed routing could not finish with them kept. The technology set-up takes
+the capacitance of a wire with a neighbour at the rule's spacing on each side from the kit's max and min
+extraction rules, averaged over the two layers (0.150 and 0.116 fF/um, against 0.209 fF/um for signal wires at the
+pitch), and the clock stage's estimates use it for every clock net.
+
+The AXI tree has seven ``clkbuf_8`` leaves of up to 24 registers under a ``clkbuf_16`` root at their centre. It is
+small and early, so a chain of ``clkbuf_2`` delay buffers at its root brings the mean clock arrival of its crossing
+registers to that of the core crossing registers. The tree step sets the chain's length on placement estimates.
+The ECO stage measures the two means at ss on extracted wires in every round, removes or adds buffers while they
+stand more than 0.05 ns apart, and then trims the first buffer's size. The clock report holds them within 0.1 ns,
+the pins' own limit. About 14 delay buffers balance the trees, which puts the AXI registers about 16 cells from
+their pin and costs under 0.05 mW.
+
+Each stage costs 0.3 to 0.7 ns at ss, of which 0.1 ns (inverters) or 0.26 ns (buffers) is the cell's own and the
+rest follows its load, about 0.7 ns per pF for ``clkinv_16`` and 1.0 ns per pF for ``clkbuf_16``. Six stages and
+the port's driver then give a mean insertion delay at ss of about 2.9 ns. The clock power on the workload follows
+from the tree's switched capacitance at 1.8 V and 80 MHz: about 2 mW in register clock pins (6,968 x 1.7 fF, less
+the gated share), under 4 mW in about 175 mm of wire at the rule's capacitance, and about 4 mW in the tree cells,
+near 10 mW in all. Figures of the built tree are given in the release record and in record clock-tree-1.
 
 Every ``s_axil_`` input and output is registered on ``axi_clk`` at the north pins, so the AXI port budget holds
 and only register-to-register paths cross between the clocks.
