@@ -257,13 +257,13 @@ driver to the nearest free site.
      - ``clkinv_16``
      - up to 9 branch inverters
    * - branch
-     - ``clkinv_16``
+     - ``clkinv_8``
      - up to 4 mid buffers within 1,200 um, and the 16 bank clock gates
    * - mid
-     - ``clkbuf_16``
+     - ``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16``, the smallest with a slew at ss within 0.30 ns
      - up to 6 leaves or SRAM clock buffers within 500 um
    * - leaf
-     - ``clkbuf_8``, or ``clkbuf_16`` where the slew at ss passes 0.22 ns
+     - ``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16``, the smallest with a slew at ss within 0.22 ns
      - up to 24 registers within 400 um
 
 The ``clk`` pin stands in the 60 um channel between S1 and S2. The port's driver takes 510 um of wire up the
@@ -275,14 +275,17 @@ A clock gate of 200 registers or more (the eight angle gates of the register tab
 coordinate generators' gates, 3,337 registers) drives one ``clkbuf_16`` beside it, which drives leaves of up to 24
 registers within 600 um. These registers are spread over up to 470 by 1,000 um and mixed with each other's, so
 their leaves are wider than the others. The gate stands at the centre of its buffer's loads and is driven by the
-top inverter, so that the gate and its buffer take the places of a quad and a branch inverter. A bank gate (32
+top inverter, so that the gate and its buffer take the places of a quad and a branch inverter. The branch
+inverters are ``clkinv_8``, whose input is half that of ``clkinv_16``, so that a quad inverter's nine loads keep
+its slew under the SDC's 0.75 ns. A bank gate (32
 registers along a bank's read edge) stands among the mid buffers and drives its two leaves. Every gate is swapped
 from ``sdlclkp_1`` to ``sdlclkp_4``, which drives a buffer's input in about 0.5 ns at ss. Its clock arrives
 about 1 ns before the registers that launch its enable, which leaves the enable logic over 8 ns at ss.
 
 A leaf's 24 registers load it with about 0.045 pF of clock pins and up to about 0.1 pF of wire. The clock stage
-measures each leaf's slew at ss on its estimates and swaps a leaf past 0.22 ns to ``clkbuf_16``, which keeps the
-registers under sign-off's 0.15 ns at typical. The SRAM clock buffers stand among the leaves.
+sets every leaf and mid buffer to ``clkbuf_4`` and steps each up to ``clkbuf_8`` and ``clkbuf_16`` while its slew at
+ss on the estimates passes its level's bound. The leaves' 0.22 ns keeps the registers under sign-off's 0.15 ns at
+typical, and no cell is larger than its load asks. The SRAM clock buffers stand among the leaves.
 
 Clock nets have a non-default rule of the layers' own width (0.30 um) and one free track of spacing on each side
 (met3 1.06 um, met4 1.54 um). The spacing takes about a third of the capacitance off a wire with two neighbours,
