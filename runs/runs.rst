@@ -220,3 +220,13 @@ the figures of run release-1.2, written by sign-off's record option.
      - not run
      - not recorded
      - outputs-1
+   * - clock-tree-1, design 6
+     - ``7bb81ab``
+     - routed and ECO, the flow's own timing and the clock report on the flow's extraction
+     - +1.119
+     - 0
+     - +0.103
+     - 0 on the tracks
+     - 0
+     - not recorded
+     - clock-tree-1
