@@ -230,3 +230,14 @@ the figures of run release-1.2, written by sign-off's record option.
      - 0
      - not recorded
      - clock-tree-1
+   * - release-1.3, first run
+     - ``b70b3c9``
+     - make signoff from a clean checkout, SIGNOFF FAIL on clocks (port registers 0.586 ns from the mean at ss,
+       clock pins 271 ps at typical), so not released
+     - +1.122
+     - 0
+     - +0.103
+     - 0 on the tracks
+     - 0
+     - 0.461
+     - release-1.3

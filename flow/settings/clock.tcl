@@ -8,27 +8,30 @@ set clock_axi_root_buffer sky130_fd_sc_hd__clkbuf_16
 # above the top edge of the south macro row, clear of its 10 um halo
 set clock_root_offset 18.0
 set clock_core_levels {
-  {leaf sky130_fd_sc_hd__clkbuf_8 24 400 10}
+  {leaf sky130_fd_sc_hd__clkbuf_8 24 250 0.12}
   {mid sky130_fd_sc_hd__clkbuf_16 6 500 10}
   {branch sky130_fd_sc_hd__clkinv_8 4 1200 10}
-  {quad sky130_fd_sc_hd__clkinv_16 9 100000 10}
-  {top sky130_fd_sc_hd__clkinv_16 16 100000 10}
+  {quad sky130_fd_sc_hd__clkinv_16 6 100000 10}
+  {top sky130_fd_sc_hd__clkinv_16 24 100000 10}
 }
 set clock_axi_levels {
   {leaf sky130_fd_sc_hd__clkbuf_8 24 400 10}
 }
 # A gate of 200 registers or more is driven by the top inverter, beside the quad inverters, and drives one
-# buffer beside it, which drives the gate's leaves. Its registers are spread over up to 470 x 1,000 um, so its
-# leaves may span 600 um. A smaller gate is driven by a branch inverter and drives its leaves.
+# buffer beside it, which drives mid buffers over the gate's leaves. Its registers are spread over up to
+# 470 x 1,000 um, so its leaves may span 300 um. A smaller gate is driven by a branch inverter and drives its
+# leaves. Every leaf is also bounded to 0.12 pF on the estimates: the first release run's leaves of 24
+# registers within 400 and 600 um reached 271 ps at typical on extraction, over sign-off's 150 ps.
 set clock_gate_classes {
-  {200 top {{leaf sky130_fd_sc_hd__clkbuf_8 24 600 10} {mid sky130_fd_sc_hd__clkbuf_16 100 100000 10}}}
-  {0 branch {{leaf sky130_fd_sc_hd__clkbuf_8 24 400 10}}}
+  {200 top {{leaf sky130_fd_sc_hd__clkbuf_8 24 300 0.12} {mid sky130_fd_sc_hd__clkbuf_16 6 100000 10} {branch sky130_fd_sc_hd__clkbuf_16 100 100000 10}}}
+  {0 branch {{leaf sky130_fd_sc_hd__clkbuf_8 24 250 0.12}}}
 }
 set clock_gate_masters {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_4}
 # Leaves and mid buffers take the smallest size of the ladder that keeps their slew at ss within their
-# level's bound on the estimates. The leaves' 0.22 ns keeps the registers under sign-off's 0.15 ns at typical.
+# level's bound on the estimates. The leaves' 0.20 ns kept every register under 0.143 ns at typical on
+# extraction (record release-1.3).
 set clock_size_ladder {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_sized_levels {leaf 0.22 mid 0.30}
+set clock_sized_levels {leaf 0.20 mid 0.30}
 # levels whose nets keep the spacing rule
 set clock_rule_levels {leaf mid branch quad top root}
 

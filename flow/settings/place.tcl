@@ -11,8 +11,7 @@ set place_density 0.45
 set placed_utilization_max 54
 # Setup margin, taken off the placement's slack in its report. Placement repairs no setup, so its worst path
 # is a lane's z interpolation at synthesis sizes, which the tree stage's repair sizes up by about 1 ns. The
-# routed block's worst path is instead the source port's input path, which placement times on ideal clocks
-# about 0.5 ns better than the routed block does (make paths). Placement therefore reads another path about
-# 0.4 ns below the final slack, and the margin is set as for the other stages, to the stage's slack less the
-# final slack plus 0.2 ns, which makes it negative here.
-set place_setup_margin -0.2
+# routed block's worst path is instead the source port's input path, which placement times on ideal clocks.
+# The margin is set as for the other stages, to the stage's slack less the final slack plus 0.2 ns. With the
+# tree of release 1.3 the final slack is about 1.01 ns and placement reads 0.96 ns before its margin.
+set place_setup_margin 0.15
