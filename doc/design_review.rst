@@ -196,13 +196,15 @@ fixes given here. The figures of the built tree are those of record clock-tree-1
      - A large gate's buffer drives 15 leaves over 470 x 1,000 um, about 0.36 pF with a 0.56 ns slew at ss, and its
        leaves of 24 registers within 600 um carry about 0.21 pF, over the leaf slew bound even on ``clkbuf_16``.
      - serious
-     - Leaves step up to ``clkbuf_16`` by their slew, and the SDC's 0.75 ns binds every clock net in the ECO's
-       repair. The leaves were left at 600 um.
+     - The gate's buffer drives mid buffers of up to six leaves, and the leaves behind the large gates are
+       bounded to 300 um and 0.12 pF. The first release run, with 600 um leaves, failed sign-off's clock pin
+       slew (271 ps at typical).
      - Sign-off's clocks check (register clock pin slew at typical) and electrical check
    * - T6
      - A leaf swapped at 0.25 ns at ss reaches 0.160 to 0.166 ns at typical, over sign-off's 0.15 ns.
      - serious
-     - The leaf bound is 0.22 ns at ss.
+     - The leaf bound is 0.20 ns at ss, and leaves are bounded to 0.12 pF on the estimates, because the
+       estimate reads leaf wire low.
      - Sign-off's clocks check (register clock pin slew at typical)
    * - T7
      - The plan's own estimate (mean 3.06 ns, 2.70 to 3.53 ns) already missed the mean and spread bounds, and
@@ -250,7 +252,7 @@ fixes given here. The figures of the built tree are those of record clock-tree-1
      - Sign-off's electrical check
    * - T14
      - Every core register is five or six cells from the pin, and a bank gate drives its two leaves within its
-       limits.
+       limits. With the large gates' buffers every core register is now six cells from the pin.
      - none (held)
      - None
      - The clock report (levels)

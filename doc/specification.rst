@@ -255,7 +255,7 @@ driver to the nearest free site.
      - the quad inverters, and the 11 clock gates of 200 registers or more
    * - quad
      - ``clkinv_16``
-     - up to 9 branch inverters
+     - up to 6 branch inverters
    * - branch
      - ``clkinv_8``
      - up to 4 mid buffers within 1,200 um, and the 16 bank clock gates
@@ -264,28 +264,31 @@ driver to the nearest free site.
      - up to 6 leaves or SRAM clock buffers within 500 um
    * - leaf
      - ``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16``, the smallest with a slew at ss within 0.22 ns
-     - up to 24 registers within 400 um
+     - up to 24 registers within 250 um and 0.12 pF
 
 The ``clk`` pin stands in the 60 um channel between S1 and S2. The port's driver takes 510 um of wire up the
 channel to the root inverter, which stands 18 um above the top edge of the south macro row, clear of its halo, at
-the pin's x. Four inverters stand above every mid buffer and every clock gate, so each register and each gate
-sees the clock uninverted. Every core register is five or six cells from the pin.
+the pin's x. An even number of inverters stands above every buffer and every clock gate (four on the
+ungated paths, two above the large gates), so each register and each gate sees the clock uninverted. Every core register is six cells from the pin.
 
 A clock gate of 200 registers or more (the eight angle gates of the register table, the sequencer's and the two
-coordinate generators' gates, 3,337 registers) drives one ``clkbuf_16`` beside it, which drives leaves of up to 24
-registers within 600 um. These registers are spread over up to 470 by 1,000 um and mixed with each other's, so
-their leaves are wider than the others. The gate stands at the centre of its buffer's loads and is driven by the
-top inverter, so that the gate and its buffer take the places of a quad and a branch inverter. The branch
-inverters are ``clkinv_8``, whose input is half that of ``clkinv_16``, so that a quad inverter's nine loads keep
+coordinate generators' gates, 3,337 registers) drives one ``clkbuf_16`` beside it, which drives mid buffers of up
+to six leaves, each of up to 24 registers within 300 um and 0.12 pF. These registers are spread over up to 470 by
+1,000 um and mixed with each other's, so their leaves are wider than the others. The gate stands at the centre of
+its buffer's loads and is driven by the top inverter, so that the gate and its buffer take the places of a quad
+and a branch inverter. The branch
+inverters are ``clkinv_8``, whose input is half that of ``clkinv_16``, so that a quad inverter's six loads keep
 its slew under the SDC's 0.75 ns. A bank gate (32
 registers along a bank's read edge) stands among the mid buffers and drives its two leaves. Every gate is swapped
 from ``sdlclkp_1`` to ``sdlclkp_4``, which drives a buffer's input in about 0.5 ns at ss. Its clock arrives
 about 1 ns before the registers that launch its enable, which leaves the enable logic over 8 ns at ss.
 
-A leaf's 24 registers load it with about 0.045 pF of clock pins and up to about 0.1 pF of wire. The clock stage
-sets every leaf and mid buffer to ``clkbuf_4`` and steps each up to ``clkbuf_8`` and ``clkbuf_16`` while its slew at
-ss on the estimates passes its level's bound. The leaves' 0.22 ns keeps the registers under sign-off's 0.15 ns at
-typical, and no cell is larger than its load asks. The SRAM clock buffers stand among the leaves.
+A leaf's 24 registers load it with about 0.045 pF of clock pins, and its wire on the estimates is bounded so
+that the whole stays within 0.12 pF. The estimate reads a leaf's wire low, because leaf nets run partly on met1
+and met2, and leaves of 24 registers within 400 to 600 um reached 271 ps at typical on extraction in the first
+release run. The clock stage sets every leaf and mid buffer to ``clkbuf_4`` and steps each up to ``clkbuf_8`` and
+``clkbuf_16`` while its slew at ss on the estimates passes its level's bound (0.20 ns for leaves, 0.30 ns for
+mid buffers), so that no cell is larger than its load asks. The SRAM clock buffers stand among the leaves.
 
 Clock nets have a non-default rule of the layers' own width (0.30 um) and one free track of spacing on each side
 (met3 1.06 um, met4 1.54 um). The spacing takes about a third of the capacitance off a wire with two neighbours,
