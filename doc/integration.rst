@@ -5,7 +5,7 @@ The compounder is delivered as a hardened sky130hd block with one supply net and
 resets, three data ports and nine scan chains. Its function is specified in *Interface* and its floorplan in
 *Specification*. This document gives what the chip must provide at the block's boundary and where each hand-off
 item is. Figures of the routed block come from the block's LEF and the views in ``build/views``, built from the
-layout of release 1.2 (commit ``95a45a6``), which a whole sign-off run judged.
+layout of release 1.3 (commit ``1f8dfa8``), which a whole sign-off run judged.
 
 Outline and pins
 ----------------
@@ -34,7 +34,7 @@ leave this order. The south pins are placed by the flow in no set order.
        ``s_axil_arready``, ``s_axil_arvalid``, ``s_axil_araddr[0]`` to ``[11]``,
        ``s_axil_rready``, ``s_axil_rvalid``, ``s_axil_rdata[0]`` to ``[31]``, ``s_axil_rresp[0]`` to ``[1]``
 
-The signal pin spans below are those of release 1.2's LEF.
+The signal pin spans below are those of release 1.3's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,8 @@ from the divider to both pins, at every corner. Both clocks must run while eithe
 
 The Liberty views carry the block's insertion delay from each clock pin to its registers as minimum and maximum
 clock-tree paths. The table gives them at a 0.1 ns input slew. The spread of ``clk`` is the skew of the core tree
-across the block. The two trees stand 0.031 ns apart at the crossing registers at ss (clock report).
+across the block. The two trees stand 0.011 ns apart at the crossing registers at ss, and the core registers'
+mean arrival is 2.956 ns at ss (clock report, release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -153,14 +154,14 @@ across the block. The two trees stand 0.031 ns apart at the crossing registers a
      - ``clk``, min to max (ns)
      - ``axi_clk``, min to max (ns)
    * - ss_100C_1v60
-     - 3.962 to 4.435
-     - 4.402 to 4.412
+     - 1.816 to 2.912
+     - 3.058 to 3.102
    * - tt_025C_1v80
-     - 2.188 to 2.487
-     - 2.408 to 2.415
+     - 1.014 to 1.694
+     - 1.676 to 1.701
    * - ff_n40C_1v95
-     - 1.445 to 1.656
-     - 1.603 to 1.608
+     - 0.680 to 1.154
+     - 1.113 to 1.130
 
 Resets
 ------
@@ -239,12 +240,12 @@ Power
 The block's supply and ground pins are the west and east ends of its met5 straps (table Outline and pins). The
 straps run east to west across the whole block, 1.6 um wide. The chip grid must meet every strap end on both
 edges with met5 at the same height and width, because the block's static drop was analysed with the supply ideal
-at all 160 strap ends of each net. The block draws 127.6 mW on the test workload at 80 MHz (typical corner), about
-71 mA from 1.8 V.
+at all 160 strap ends of each net. The block draws 126.5 mW on the test workload at 80 MHz (typical corner), about
+70 mA from 1.8 V.
 
 The specification allows a static drop of 3% of 1.8 V, 54 mV, on each rail. Drops add from the pads through the
 chip grid and the block's grid to the cells, so the chip grid from its pads to the strap ends may use only what
-the block leaves. The block's drop is from sign-off's whole run on the layout of release 1.2.
+the block leaves. The block's drop is from sign-off's whole run on the layout of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -255,12 +256,12 @@ the block leaves. The block's drop is from sign-off's whole run on the layout of
      - left for the chip grid
    * - ``VPWR``
      - 54 mV (3%)
-     - 6.48 mV (0.36%), at SRAM ``u_src_bank2``
+     - 6.46 mV (0.36%)
      - 47.5 mV (2.64%)
    * - ``VGND``
      - 54 mV (3%)
-     - 6.39 mV (0.36%), at SRAM ``u_src_bank6``
-     - 47.6 mV (2.64%)
+     - 6.37 mV (0.35%)
+     - 47.6 mV (2.65%)
 
 The power and the drop are estimates: the SRAMs' share rests on their typical-only Liberty, with 4 mW added for
 each SRAM.
@@ -392,11 +393,11 @@ every endpoint. A port group's worst path is compared where sign-off's worst pat
 the same port. Otherwise sign-off's path to that endpoint only bounds the group's, which is then printed.
 
 The timing view gives the figures below at ss for each port group, counted from the clock edge at the block's
-clock pin, with no driver, load, derate or uncertainty. The view counts the block's clock insertion (about 4 ns)
+clock pin, with no driver, load, derate or uncertainty. The view counts the block's clock insertion (about 3 ns)
 into its arcs, so a negative setup means that the data may arrive after the clock edge at the pin. The scan
 outputs are constant in ``func``, because ``test_mode`` is held at 0, and neither the view nor the netlist times
 them. The six AXI inputs that no register reads, ``scan_en`` and ``test_mode`` have no arc either. The figures are
-from release 1.2's run of the check, which gave the same figures as run views-1.
+from release 1.3's run of the check.
 
 .. list-table::
    :header-rows: 1
@@ -408,21 +409,21 @@ from release 1.2's run of the check, which gave the same figures as run views-1.
      - worst clock to output (ns)
    * - source
      - 65 of 65
-     - -1.789 (``src_data[45]``)
+     - 0.435 (``src_data[25]``)
      - 1 of 1
-     - 5.614 (``src_ready``)
+     - 3.945 (``src_ready``)
    * - voxel
      - 1 of 1
-     - 0.143 (``vox_ready``)
+     - 2.319 (``vox_ready``)
      - 65 of 65
-     - 6.273 (``vox_data[25]``)
+     - 4.381 (``vox_data[25]``)
    * - AXI4-Lite
      - 59 of 65
-     - -1.804 (``s_axil_araddr[6]``)
+     - -0.732 (``s_axil_awaddr[7]``)
      - 41 of 41
-     - 5.735 (``s_axil_rdata[22]``)
+     - 4.376 (``s_axil_rdata[14]``)
    * - control
      - 11 of 13
-     - 2.217 (``rst_n``)
+     - 3.503 (``rst_n``)
      - 0 of 9
      - none

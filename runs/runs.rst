@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design. Setup is the worst slack at 
 (ss_100C_1v60) in the functional mode and hold the worst at the fast corner (ff_n40C_1v95). A record of
 each run that decided something stands beside this table. Overflow is counted against the routing tracks;
 global routing also keeps a reserve by layer adjustments, which some tiles exceed. ``runs/signoff.csv`` holds
-the figures of run release-1.2, written by sign-off's record option.
+the figures of run release-1.3, written by sign-off's record option.
 
 .. list-table::
    :header-rows: 1
@@ -240,4 +240,14 @@ the figures of run release-1.2, written by sign-off's record option.
      - 0 on the tracks
      - 0
      - 0.461
+     - release-1.3
+   * - release-1.3
+     - ``1f8dfa8``
+     - make signoff from a clean checkout, SIGNOFF PASS, two own checks failing
+     - +1.015
+     - 0
+     - +0.115
+     - 0 on the tracks
+     - 0
+     - 0.468
      - release-1.3

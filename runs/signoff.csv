@@ -1,16 +1,16 @@
 name,figure,value
 compounder,bench_cycles,23376
 compounder,bench_updates_per_cycle,1.752
-compounder,cell_area_um2,464988
+compounder,cell_area_um2,467531
 compounder,core_area_um2,7.1837e+06
 compounder,die_area_um2,7.30065e+06
 compounder,excepted_endpoints,5380
 compounder,exceptions,4
-compounder,hold_slack_ns,0.115041
+compounder,hold_slack_ns,0.115022
 compounder,max_delays_ns,52.5
 compounder,period_ns,12.5
-compounder,power_mw,127.643
-compounder,setup_slack_ns,1.35889
+compounder,power_mw,126.473
+compounder,setup_slack_ns,1.01452
 compounder,synth_cells,27957
 compounder,timed_endpoints,38722
-compounder,wire_length_um,3.49957e+06
+compounder,wire_length_um,3.49592e+06
