@@ -224,7 +224,8 @@ carry (*Integration*, Clocks) at a 0.1 ns input slew:
 CI
 --
 
-``.ci/run`` on a fresh clone with an empty ``HOME``: see the README.
+``.ci/run`` on a fresh clone of ``11b10a6`` (the record commit) with an empty ``HOME`` passed in 302 s
+(``ci: 7 passed, 0 failed``).
 
 Not run
 -------
