@@ -247,9 +247,11 @@ pass of the tile adds (u, w). Neither can overflow, since eight angles give at m
 
 The output voxel is
 
-   q = (2 * sum + wsum) / (2 * wsum), rounded down, when wsum > 0, and q = 0 when wsum = 0
+   q = (2 * sum + wsum) / (2 * wsum), rounded down, when wsum > 0, and q = BACKGROUND when wsum = 0
 
-which is sum / wsum rounded to nearest, halves up. It is never above 255.
+which is sum / wsum rounded to nearest, halves up. It is never above 255. A voxel has wsum = 0 when no enabled
+angle covers it, or when every angle that covers it has WEIGHT 0. Release 1.3 and earlier give q = 0 for such a
+voxel, which a BACKGROUND of 0 reproduces exactly.
 
 Output order
 ~~~~~~~~~~~~
@@ -309,7 +311,11 @@ returns 0.
    * - 0x018
      - ID
      - RO
-     - [7:0] 0x5C, [11:8] LANES
+     - [7:0] 0x5C, [11:8] LANES, [15:12] REVISION
+   * - 0x01C
+     - BACKGROUND
+     - RW, T
+     - [7:0] VALUE, the output voxel of every voxel whose weight sum is 0
    * - 0x100 + 0x40 a + 0x00, 0x04, 0x08
      - ORIGIN_X, _Y, _Z
      - RW, T
@@ -345,11 +351,16 @@ returns 0.
 
 All registers reset to 0, so an angle must be programmed before it is enabled.
 
+BACKGROUND and the REVISION field stand from release 1.4. REVISION reads 1 there, and 0 in release 1.3 and
+earlier, where 0x01C is not in the map and an access to it ends with SLVERR. Software that finds REVISION at 0
+must not write BACKGROUND.
+
 Access rules
 ~~~~~~~~~~~~
 
-- T marks the angle table and frame geometry. A write to a T register while BUSY is 1 is refused: it ends with
-  SLVERR, changes nothing and sets TABLE_REFUSED.
+- T marks the angle table, the frame geometry and BACKGROUND. A write to a T register while BUSY is 1 is refused:
+  it ends with SLVERR, changes nothing and sets TABLE_REFUSED. A frame therefore never mixes two background
+  values.
 - A write to FOOTPRINT_SIZE whose size exceeds 8,192 samples is refused with SLVERR and sets TABLE_REFUSED.
 - Writing START while BUSY is 1 changes nothing and ends with OKAY. Writing START while ANGLE_ENABLE is 0 is
   refused with SLVERR and sets START_REFUSED, since such a frame would send no voxels. A write to CTRL that
