@@ -23,13 +23,15 @@ test-check-scan-shift:
 
 # four-state simulation of the RTL from an unknown start
 XPROP_DIR := $(RESULTS)/checks/xprop
+XPROP_DESIGN ?= design.json
+XPROP_BENCH ?= checks/xprop.sv
 XPROP_SIM = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
   --top xprop_tb --seed 1
 
-check-xprop: $(RTL) checks/xprop.sv
+check-xprop: $(RTL) $(XPROP_BENCH)
 	@mkdir -p $(XPROP_DIR)
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(XPROP_DIR)/files.f
-	$(XPROP_SIM) -f $(XPROP_DIR)/files.f tb/models/*.v checks/xprop.sv > $(XPROP_DIR)/sim.log 2>&1 \
+	@python3 -c 'import json; print("\n".join(json.load(open("$(XPROP_DESIGN)"))["files"]))' > $(XPROP_DIR)/files.f
+	$(XPROP_SIM) -f $(XPROP_DIR)/files.f tb/models/*.v $(XPROP_BENCH) > $(XPROP_DIR)/sim.log 2>&1 \
 	  || { grep -v warning $(XPROP_DIR)/sim.log | tail -20; exit 1; }
 	@sed -n '/^output /,/^XPROP PASS/p' $(XPROP_DIR)/sim.log
 
