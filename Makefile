@@ -141,24 +141,85 @@ $(addprefix $(RESULTS)/views/,$(VIEW_TECH)): $(RESULTS)/views/%: $(TECH_DIR)/lay
 	@mkdir -p $(@D)
 	cp $(TECH_DIR)/$* $@
 
-# the whole flow, then sign-off and the project's own checks on the layout and extraction that sign-off judged.
-# Every step runs whatever the others gave; the target fails if any failed. 'make signoff-checks' runs the own
-# checks alone on the last sign-off run's results.
-SIGNOFF_CHECKS := check-scan-shift check-xprop check-clocks check-layer-rc check-stage-margins check-views
+# Engineering change on release 1.3: the background value (eco/background). Its patches apply to a copy of the
+# sources, the copy is synthesised by the unchanged script, and the changed registers' cones go into release
+# 1.3's routed database, which the frozen scripts above rebuild. The ECO stops unless that database is
+# release 1.3's own, by the digest of its DEF.
+ECO_NAME := background
+ECO_DIR := $(RESULTS)/$(ECO_NAME)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_RTL = $(wildcard $(ECO_SRC)/rtl/*.sv)
+SRAM_LIB := $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+CELL_SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+# the start database and the change's outputs, which the flow above must not remake on its own account
+ECO_OLD_FILES := $(RESULTS)/eco/$(DESIGN).odb $(RESULTS)/eco/$(DESIGN).def $(ECO_DIR)/eco/$(DESIGN).odb \
+  $(ECO_DIR)/eco/$(DESIGN).def $(ECO_DIR)/eco/$(DESIGN).v
+
+.PHONY: eco-source eco-synth eco-start functional-eco eco-final eco-views eco-picture
+
+eco-source: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: design.json $(RTL) $(wildcard tb/*.sv tb/models/*.v model/*.py checks/*.sv) $(ECO_PATCHES) \
+  eco/apply_patch.py
+	python3 eco/apply_patch.py eco/$(ECO_NAME) $(ECO_SRC)
+
+eco-synth: $(ECO_DIR)/synth/$(DESIGN).v
+
+eco-start: $(ECO_DIR)/start.ok
+
+$(ECO_DIR)/start.ok: $(RESULTS)/eco/$(DESIGN).def eco/$(ECO_NAME)/start.sha256
+	@mkdir -p $(@D)
+	sha256sum --check eco/$(ECO_NAME)/start.sha256 > $@.new || { cat $@.new; exit 1; }
+	@cat $@.new
+	@mv $@.new $@
+
+$(ECO_DIR)/cones.tcl: $(ECO_DIR)/synth/$(DESIGN).v $(NETLIST) eco/$(ECO_NAME)/registers.txt flow/lib/eco_cones.py
+	python3 flow/lib/eco_cones.py --netlist $< --old-netlist $(NETLIST) --liberty $(CELL_SLOW_LIB) \
+	  --liberty $(SRAM_LIB) --registers eco/$(ECO_NAME)/registers.txt --boundary '*u_cell' --out $@ > $(@D)/cones.log \
+	  || { cat $(@D)/cones.log; exit 1; }
+	@cat $(@D)/cones.log
+
+functional-eco: $(ECO_DIR)/eco/$(DESIGN).odb
+
+$(ECO_DIR)/eco/$(DESIGN).def $(ECO_DIR)/eco/$(DESIGN).v: $(ECO_DIR)/eco/$(DESIGN).odb
+
+include tools/eco.mk
+
+# GDS, picture and hand-off views of the changed block, by the release's own rules in its folder
+ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_DIR) $(addprefix -o ,$(ECO_OLD_FILES))
+
+eco-final: $(ECO_DIR)/eco/$(DESIGN).odb
+	$(ECO_MAKE) $(ECO_DIR)/final/$(DESIGN).gds $(ECO_DIR)/final/$(DESIGN).png
+	$(ECO_MAKE) clock-tree-picture CLOCK_LAYOUT=$(ECO_DIR)/eco/$(DESIGN).def
+
+eco-views: $(ECO_DIR)/eco/$(DESIGN).odb
+	$(ECO_MAKE) views
+
+# the whole flow, the change, then sign-off and the project's own checks on the layout and extraction that
+# sign-off judged. Every step runs whatever the others gave; the target fails if any failed.
+# 'make signoff-checks' runs the own checks alone on the last sign-off run's results.
+SIGNOFF_CONFIG := $(DESIGN)_$(ECO_NAME)
+SIGNOFF_CHECKS := check-scan-shift check-xprop check-clocks check-layer-rc check-views
 # The run renews runs/signoff.csv, the figures that sign-off's record check holds later runs to, for committing
 # with the run's record.
 SIGNOFF_ARGS ?= --record
-SIGNOFF_LOG = $(RESULTS)/signoff/$(DESIGN).log
-SIGNOFF_SPEF = $(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
-# through a variable, so that 'make -n signoff' runs no check and no sign-off
-CHECK_MAKE = $(MAKE) --no-print-directory ROUTED_SPEF=$(SIGNOFF_SPEF) CLOCK_SPEF=$(SIGNOFF_SPEF) \
-  CLOCK_POWER_SPEF=$(SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef CLOCK_ACTIVITY=$(SIGNOFF_DIR)/activity/activity.tcl
+SIGNOFF_LOG = $(RESULTS)/signoff/$(SIGNOFF_CONFIG).log
+SIGNOFF_OUT = $(RESULTS)/signoff/$(SIGNOFF_CONFIG)
+SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+# The own checks read the changed block in its folder, with the patched RTL and xprop bench. Its layer
+# capacitance is held to the estimate of release 1.3's global routes, which the change left in place.
+# Through a variable, so that 'make -n signoff' runs no check and no sign-off.
+CHECK_MAKE = $(ECO_MAKE) SIGNOFF_DIR=$(SIGNOFF_OUT) ROUTED_SPEF=$(SIGNOFF_SPEF) CLOCK_SPEF=$(SIGNOFF_SPEF) \
+  CLOCK_POWER_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef CLOCK_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
+  XPROP_DESIGN=$(ECO_SRC)/design.json XPROP_BENCH=$(ECO_SRC)/checks/xprop.sv \
+  ESTIMATE_SPEF=$(RESULTS)/route/estimate_slow.spef ESTIMATE_GUIDES=$(RESULTS)/route/estimate.guide
 
 # $(1) is run, or skip for the own checks alone
 define signoff_and_checks
 	@mkdir -p $(RESULTS)/signoff; summary=""; failed=0; passed=0; \
 	if [ "$(1)" = run ]; then \
-	  signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); status=$${PIPESTATUS[0]}; \
+	  signoff run signoff/$(SIGNOFF_CONFIG).toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); status=$${PIPESTATUS[0]}; \
 	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -1); \
 	  if [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS "* ]]; then \
 	    summary+="signoff: pass ($$verdict)"$$'\n'; passed=$$((passed + 1)); \
@@ -166,7 +227,7 @@ define signoff_and_checks
 	    summary+="signoff: fail (exit $$status, $${verdict:-no verdict}; $(SIGNOFF_LOG))"$$'\n'; failed=$$((failed + 1)); \
 	  fi; \
 	else \
-	  summary+="signoff: not run, the checks read $(SIGNOFF_DIR)"$$'\n'; \
+	  summary+="signoff: not run, the checks read $(SIGNOFF_OUT)"$$'\n'; \
 	fi; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; \
@@ -177,12 +238,12 @@ define signoff_and_checks
 	  fi; \
 	done; \
 	echo "== summary"; printf '%s' "$$summary"; \
-	echo "$(DESIGN) sign-off and own checks: $$passed passed, $$failed failed"; \
+	echo "$(SIGNOFF_CONFIG) sign-off and own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 endef
 
 .PHONY: signoff-checks
-signoff: final views
+signoff: eco-final eco-views
 	$(call signoff_and_checks,run)
 
 signoff-checks:

@@ -8,7 +8,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-SOURCES = ["design.json", "rtl", "tb", "model"]
+SOURCES = ["design.json", "rtl", "tb", "model", "checks"]
 
 
 def main():

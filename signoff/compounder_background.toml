@@ -49,3 +49,7 @@ reason = "in scan test each domain takes its reset straight from its pin, which 
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "registers sit at word addresses, so the two byte-offset address bits are never read, and no register has a writable bit 30 or 31"
+
+[frozen]
+start = "build/eco/compounder.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
