@@ -211,7 +211,8 @@ SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
 # capacitance is held to the estimate of release 1.3's global routes, which the change left in place.
 # Through a variable, so that 'make -n signoff' runs no check and no sign-off.
 CHECK_MAKE = $(ECO_MAKE) SIGNOFF_DIR=$(SIGNOFF_OUT) ROUTED_SPEF=$(SIGNOFF_SPEF) CLOCK_SPEF=$(SIGNOFF_SPEF) \
-  CLOCK_POWER_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef CLOCK_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
+  CLOCK_POWER_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef CLOCK_FAST_SPEF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef \
+  CLOCK_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
   XPROP_DESIGN=$(ECO_SRC)/design.json XPROP_BENCH=$(ECO_SRC)/checks/xprop.sv \
   ESTIMATE_SPEF=$(RESULTS)/route/estimate_slow.spef ESTIMATE_GUIDES=$(RESULTS)/route/estimate.guide
 
@@ -274,17 +275,19 @@ CLOCK_SPEF ?= $(if $(filter $(ROUTED_LAYOUT),$(CLOCK_LAYOUT)),$(ROUTED_SPEF))
 # them for the routed layout, else placement estimates and the clocks' own activity.
 CLOCK_POWER_SPEF ?= $(if $(filter $(ROUTED_LAYOUT),$(CLOCK_LAYOUT)),$(wildcard $(SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef))
 CLOCK_ACTIVITY ?= $(if $(filter $(ROUTED_LAYOUT),$(CLOCK_LAYOUT)),$(wildcard $(SIGNOFF_DIR)/activity/activity.tcl))
+# the crossing at ff, on sign-off's fast-corner extraction only
+CLOCK_FAST_SPEF ?= $(if $(filter $(ROUTED_LAYOUT),$(CLOCK_LAYOUT)),$(wildcard $(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef))
 
 $(RESULTS)/checks/layer_rc/%_max.spef: $(RESULTS)/%/$(DESIGN).def $(RESULTS)/%/$(DESIGN).odb checks/layer_rc.py
 	python3 checks/layer_rc.py $< $@ --extract max
 
 # clock trees
 check-clocks: checks/clock_report.tcl checks/clock_tree.tcl $(SDC) $(TECH_FILES) $(CLOCK_SPEF) $(CLOCK_POWER_SPEF) \
-  $(CLOCK_ACTIVITY)
+  $(CLOCK_FAST_SPEF) $(CLOCK_ACTIVITY)
 	@test -n "$(CLOCK_LAYOUT)" || { echo "check-clocks: no layout with a clock tree in $(RESULTS)"; exit 1; }
 	@mkdir -p $(RESULTS)/checks/clock
-	DEF=$(CLOCK_LAYOUT) SPEF=$(CLOCK_SPEF) POWER_SPEF=$(CLOCK_POWER_SPEF) ACTIVITY=$(CLOCK_ACTIVITY) SDC=$(SDC) \
-	  TECH_DIR=$(TECH_DIR) \
+	DEF=$(CLOCK_LAYOUT) SPEF=$(CLOCK_SPEF) POWER_SPEF=$(CLOCK_POWER_SPEF) FAST_SPEF=$(CLOCK_FAST_SPEF) \
+	  ACTIVITY=$(CLOCK_ACTIVITY) SDC=$(SDC) TECH_DIR=$(TECH_DIR) \
 	  openroad -no_splash -no_init -exit checks/clock_report.tcl > $(RESULTS)/checks/clock/report.log 2>&1; \
 	  status=$$?; sed -n '/^clock  *kind/,$$p' $(RESULTS)/checks/clock/report.log | grep -v '^\[' ; exit $$status
 
@@ -302,14 +305,19 @@ clock-tree-picture: checks/clock_tree_picture.tcl checks/clock_tree.tcl checks/c
 	  >> $(RESULTS)/checks/clock/clock-tree.log 2>&1 || { tail $(RESULTS)/checks/clock/clock-tree.log; exit 1; }
 	@grep '^clock_tree_picture:' $(RESULTS)/checks/clock/clock-tree.log
 
-test-check-clocks: $(TECH_FILES) checks/clock_report.tcl checks/clock_tree.tcl
+test-check-clocks: $(TECH_FILES) checks/clock_report.tcl checks/clock_tree.tcl tests/cases/fast_spef.tcl
 	@mkdir -p $(RESULTS)/checks/clock_case
+	@DEF=tests/cases/clock_offset.def SDC=tests/cases/clock_offset.sdc TECH_DIR=$(TECH_DIR) \
+	  SPEF=$(RESULTS)/checks/clock_case/clock_offset_ff.spef openroad -no_splash -no_init -exit tests/cases/fast_spef.tcl \
+	  > $(RESULTS)/checks/clock_case/fast_spef.log 2>&1 || { tail $(RESULTS)/checks/clock_case/fast_spef.log; exit 1; }
 	@if DEF=tests/cases/clock_offset.def SDC=tests/cases/clock_offset.sdc TECH_DIR=$(TECH_DIR) \
+	    FAST_SPEF=$(RESULTS)/checks/clock_case/clock_offset_ff.spef \
 	    openroad -no_splash -no_init -exit checks/clock_report.tcl > $(RESULTS)/checks/clock_case/report.log 2>&1; then \
 	  echo "clock_report passed trees that stand apart at the crossing"; exit 1; \
 	fi
-	@grep -q 'FAIL the trees stand' $(RESULTS)/checks/clock_case/report.log
-	@echo "clock_report fails on tests/cases/clock_offset.def as expected"
+	@grep -q 'FAIL the trees stand .* apart at the crossing at ss' $(RESULTS)/checks/clock_case/report.log
+	@grep -q 'FAIL the trees stand .* apart at the crossing at ff' $(RESULTS)/checks/clock_case/report.log
+	@echo "clock_report fails on tests/cases/clock_offset.def as expected, at ss and at ff"
 	@if DEF=tests/cases/clock_deep.def SDC=tests/cases/clock_deep.sdc TECH_DIR=$(TECH_DIR) CLOCK_POWER_LIMIT=0.2 \
 	    openroad -no_splash -no_init -exit checks/clock_report.tcl > $(RESULTS)/checks/clock_case/deep.log 2>&1; then \
 	  echo "clock_report passed a deep, late and uneven tree, a slow SRAM clock pin and a clock that it does not trace"; \
@@ -322,6 +330,7 @@ test-check-clocks: $(TECH_FILES) checks/clock_report.tcl checks/clock_tree.tcl
 	@grep -q 'FAIL SRAM clock pin slew is .* at u_macro/clk0, beyond 0.150 ns' $(RESULTS)/checks/clock_case/deep.log
 	@grep -q "FAIL the split's clock power, .* from report_power's clock group" $(RESULTS)/checks/clock_case/deep.log
 	@grep -q 'FAIL clock power is .* beyond 0.200 mW' $(RESULTS)/checks/clock_case/deep.log
+	@grep -q '^both ways  *ff min  *not measured' $(RESULTS)/checks/clock_case/deep.log
 	@echo "clock_report fails on tests/cases/clock_deep.def as expected, the power bound lowered to 0.2 mW"
 
 # hand-off views loaded as the chip loads them, against sign-off's slack report

@@ -3,7 +3,7 @@ source $flow_dir/settings.tcl
 source [file join [file dirname [file normalize [info script]]] clock_tree.tcl]
 set tech_dir $::env(TECH_DIR)
 
-# bounds, at the slow corner but for power
+# bounds, at the slow corner but for power, and the crossing offset at ff too
 set core_mean_limit 3.0
 set core_spread_limit 0.5
 set core_level_limit 10
@@ -29,16 +29,25 @@ proc failure {message} {
   lappend failures $message
 }
 
-# layout and libraries, timing at ss and power at tt
-# The SRAM has a typical view only, which both corners take.
-define_corners ss tt
+proc given {name} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
+}
+
+# layout and libraries, timing at ss, the crossing at ff too and power at tt
+# The ff corner is timed only on sign-off's fast extraction. The SRAM has a typical view only, which every
+# corner takes.
+set corners [list ss $slow_lib tt $typical_lib]
+if {[given FAST_SPEF]} {
+  lappend corners ff $fast_lib
+}
+define_corners {*}[dict keys $corners]
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $tech_dir/$tech_sram_lef
-read_liberty -corner ss $slow_lib
-read_liberty -corner ss $tech_dir/$tech_sram_lib
-read_liberty -corner tt $typical_lib
-read_liberty -corner tt $tech_dir/$tech_sram_lib
+dict for {corner library} $corners {
+  read_liberty -corner $corner $library
+  read_liberty -corner $corner $tech_dir/$tech_sram_lib
+}
 read_def $::env(DEF)
 set block [ord::get_db_block]
 set typical [sta::find_scene tt]
@@ -52,9 +61,6 @@ source $tech_dir/$tech_layer_rc
 source $tech_dir/clock_rule.tcl
 lassign [dict get $clock_rule_rc max] capacitance resistance
 set_wire_rc -clock -capacitance $capacitance -resistance $resistance
-proc given {name} {
-  return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
-}
 if {![given SPEF] || ![given POWER_SPEF]} {
   estimate_parasitics -placement
 }
@@ -69,6 +75,9 @@ if {[given POWER_SPEF]} {
   set power_parasitics "extracted ([file tail $::env(POWER_SPEF)])"
 } else {
   set power_parasitics "estimated from placement"
+}
+if {[given FAST_SPEF]} {
+  read_spef -corner ff $::env(FAST_SPEF)
 }
 
 # a built tree has clock buffers
@@ -89,8 +98,8 @@ proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
-proc summary {pins} {
-  set values [lsort -real [lmap pin $pins {arrival $pin}]]
+proc summary {pins {property arrival_max_rise}} {
+  set values [lsort -real [lmap pin $pins {get_property $pin $property}]]
   set total 0.0
   foreach value $values {
     set total [expr {$total + $value}]
@@ -172,34 +181,50 @@ foreach {from to} {core_clk axi_clk axi_clk core_clk} {
 }
 
 # offset of the mean arrivals, core side less AXI side
-puts ""
-puts [format "%-20s %9s %9s %9s %9s %9s" crossing "core regs" "core mean" "axi regs" "axi mean" offset]
-set core_all {}
-set axi_all {}
-foreach {from to core_role axi_role} {core_clk axi_clk launch capture axi_clk core_clk capture launch} {
-  set core_pins [dict get $sides $from $to $core_role]
-  set axi_pins [dict get $sides $from $to $axi_role]
-  if {$core_pins eq "" || $axi_pins eq ""} {
-    failure "no register path from $from to $to"
-    continue
-  }
-  lassign [summary $core_pins] core_count - core_mean -
-  lassign [summary $axi_pins] axi_count - axi_mean -
-  puts [format "%-20s %9d %9.3f %9d %9.3f %9.3f" "$from to $to" $core_count $core_mean $axi_count $axi_mean \
-    [expr {$core_mean - $axi_mean}]]
-  lappend core_all {*}$core_pins
-  lappend axi_all {*}$axi_pins
+# Hold across the crossing is at risk at ff, so ff takes the earliest arrivals. The arrival properties give
+# the extremes over all corners, the latest being ss's and the earliest ff's.
+set crossing_corners {ss max}
+if {[given FAST_SPEF]} {
+  lappend crossing_corners ff min
 }
-if {$core_all ne "" && $axi_all ne ""} {
-  set core_all [lsort -unique $core_all]
-  set axi_all [lsort -unique $axi_all]
-  lassign [summary $core_all] core_count - core_mean -
-  lassign [summary $axi_all] axi_count - axi_mean -
-  set offset [expr {$core_mean - $axi_mean}]
-  puts [format "%-20s %9d %9.3f %9d %9.3f %9.3f" "both ways" $core_count $core_mean $axi_count $axi_mean $offset]
-  if {abs($offset) > $offset_limit} {
-    failure [format "the trees stand %.3f ns apart at the crossing, beyond %.3f ns" $offset $offset_limit]
+puts ""
+puts [format "%-20s %-7s %9s %9s %9s %9s %9s" crossing arrival "core regs" "core mean" "axi regs" "axi mean" offset]
+foreach {corner extreme} $crossing_corners {
+  set property arrival_${extreme}_rise
+  set label "$corner $extreme"
+  set core_all {}
+  set axi_all {}
+  foreach {from to core_role axi_role} {core_clk axi_clk launch capture axi_clk core_clk capture launch} {
+    set core_pins [dict get $sides $from $to $core_role]
+    set axi_pins [dict get $sides $from $to $axi_role]
+    if {$core_pins eq "" || $axi_pins eq ""} {
+      if {$corner eq "ss"} {
+        failure "no register path from $from to $to"
+      }
+      continue
+    }
+    lassign [summary $core_pins $property] core_count - core_mean -
+    lassign [summary $axi_pins $property] axi_count - axi_mean -
+    puts [format "%-20s %-7s %9d %9.3f %9d %9.3f %9.3f" "$from to $to" $label $core_count $core_mean $axi_count \
+      $axi_mean [expr {$core_mean - $axi_mean}]]
+    lappend core_all {*}$core_pins
+    lappend axi_all {*}$axi_pins
   }
+  if {$core_all ne "" && $axi_all ne ""} {
+    set core_all [lsort -unique $core_all]
+    set axi_all [lsort -unique $axi_all]
+    lassign [summary $core_all $property] core_count - core_mean -
+    lassign [summary $axi_all $property] axi_count - axi_mean -
+    set offset [expr {$core_mean - $axi_mean}]
+    puts [format "%-20s %-7s %9d %9.3f %9d %9.3f %9.3f" "both ways" $label $core_count $core_mean $axi_count $axi_mean \
+      $offset]
+    if {abs($offset) > $offset_limit} {
+      failure [format "the trees stand %.3f ns apart at the crossing at %s, beyond %.3f ns" $offset $corner $offset_limit]
+    }
+  }
+}
+if {![given FAST_SPEF]} {
+  puts [format "%-20s %-7s %s" "both ways" "ff min" "not measured, because sign-off's fast-corner extraction was not given (FAST_SPEF)"]
 }
 
 # worst SRAM input slew, clock pins bounded and the others a figure
@@ -684,6 +709,11 @@ if {$total * 1e3 > $clock_power_limit} {
 }
 puts ""
 puts "clock_report: $tree_cells clock buffers and inverters, slow corner, parasitics $parasitics"
+if {[given FAST_SPEF]} {
+  puts "clock_report: crossing also at the fast corner, parasitics extracted ([file tail $::env(FAST_SPEF)])"
+} else {
+  puts "clock_report: crossing not measured at the fast corner, which has no extraction before sign-off"
+}
 foreach message $failures {
   puts "clock_report: FAIL $message"
 }

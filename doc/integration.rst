@@ -144,8 +144,8 @@ from the divider to both pins, at every corner. Both clocks must run while eithe
 
 The Liberty views carry the block's insertion delay from each clock pin to its registers as minimum and maximum
 clock-tree paths. The table gives them at a 0.1 ns input slew. The spread of ``clk`` is the skew of the core tree
-across the block. The two trees stand 0.011 ns apart at the crossing registers at ss, and the core registers'
-mean arrival is 2.956 ns at ss (clock report, release 1.3).
+across the block. The two trees stand 0.011 ns apart at the crossing registers at ss and 0.077 ns apart in their
+earliest arrivals at ff, and the core registers' mean arrival is 2.956 ns at ss (clock report, release 1.3).
 
 .. list-table::
    :header-rows: 1

@@ -104,8 +104,10 @@ Clock trees
 
 The clock report (``make check-clocks``) reads the latest layout with a clock tree and times it in functional
 mode at ss, 1.60 V, 100 C with propagated clocks. A routed layout is timed on sign-off's slow-corner extraction,
-and a layout with a tree but no routing on placement estimates. The report fails with one ``clock_report: FAIL``
-line for each bound that the layout misses.
+and a layout with a tree but no routing on placement estimates. The offset at the crossing is also taken at
+ff on sign-off's fast-corner extraction (``CLOCK_FAST_SPEF``), with the earliest arrivals because hold across the
+crossing is at risk there. A layout without that extraction has its ff line marked as not measured. The report
+fails with one ``clock_report: FAIL`` line for each bound that the layout misses.
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +126,9 @@ line for each bound that the layout misses.
      - at most 10, mean at most 9
    * - mean arrival of the core crossing registers less that of the AXI crossing registers
      - ss
+     - within 0.1 ns
+   * - the same offset of the earliest arrivals
+     - ff, 1.95 V, -40 C
      - within 0.1 ns
    * - slew at the SRAM clock pins
      - ss
@@ -152,11 +157,13 @@ cell that the timer counts, such as a tree on a clock of its own. On release 1.2
 sign-off's extraction and activity, both give 11.606 mW, the figure that sign-off records as its clock power.
 
 ``make test-check-clocks`` runs the report on two test layouts and requires each listed failure.
-``tests/cases/clock_offset.def`` holds trees that stand apart at the crossing. ``tests/cases/clock_deep.def``
-holds a chain of fourteen small buffers with one flop near the pin, an SRAM clock pin driven over about a
-millimetre of wire and a third clock that the report does not trace. It fails the mean, spread, level, level
-mean, SRAM clock slew and power agreement checks, and the power bound once ``CLOCK_POWER_LIMIT`` lowers it to
-0.2 mW, because a layout that small draws well below 10.4 mW.
+``tests/cases/clock_offset.def`` holds trees that stand apart at the crossing, and fails at ss and at ff on a
+placement estimate at ff that ``tests/cases/fast_spef.tcl`` writes in place of sign-off's extraction.
+``tests/cases/clock_deep.def`` holds a chain of fourteen small buffers with one flop near the pin, an SRAM clock
+pin driven over about a millimetre of wire and a third clock that the report does not trace. It fails the mean,
+spread, level, level mean, SRAM clock slew and power agreement checks, and the power bound once
+``CLOCK_POWER_LIMIT`` lowers it to 0.2 mW, because a layout that small draws well below 10.4 mW. Run without a
+fast-corner extraction, it must also mark its ff line as not measured.
 
 ``make clock-tree-picture`` draws the core tree of the latest layout with a tree over its floorplan, each
 cell and net coloured by level, with routed wires where the DEF has them and otherwise lines from each driver
