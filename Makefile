@@ -402,7 +402,12 @@ ci-signoff:
 ci-early: $(RESULTS)/place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(RESULTS)/signoff/early
 
-CI_STEPS := model-test ci-signoff lanes1 ci-place equivalence ci-early test-checks
+# the background change's patched copy against its own configuration
+.PHONY: ci-eco
+ci-eco: $(ECO_SRC)/design.json
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --only lock,design,bench --out $(RESULTS)/signoff/ci-$(ECO_NAME)
+
+CI_STEPS := model-test ci-signoff lanes1 ci-place equivalence ci-early test-checks ci-eco
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -256,3 +256,87 @@ fixes given here. The figures of the built tree are those of record clock-tree-1
      - none (held)
      - None
      - The clock report (levels)
+
+Engineering change: background value
+------------------------------------
+
+The plan of the background change in *Specification*, section Engineering changes, was reviewed by one reviewer
+who had no part in it and had only the requirements, *Interface* and the plan. The reviewer worked the cases
+asked of the change and reported E1 to E9. The plan as specified carries the fixes given here. Runs named
+release-1.4 are those of the release record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - E1
+     - The new flops join existing leaves of the core tree, which then gain up to 8 sinks and are routed again,
+       so the clock tree is not untouched, and the leaves' other sinks (the accumulator's read registers) see a
+       new arrival that the held repair cannot answer.
+     - moderate
+     - The plan says that the leaves gain sinks and are routed again. Their sinks are timed by sign-off with the
+       rest, and the clock report gives the tree after the change. BACKGROUND stays beside its loads.
+     - Sign-off run release-1.4 (slack, clocks, frozen clock_tree). Clock report on the changed layout
+   * - E2
+     - The plan did not say when fill is removed. With every start cell locked and fill in place, the cones in
+       the register table and the BACKGROUND flops have no free site.
+     - moderate
+     - Fill is removed before legalization and placed again at the end. The frozen comparison leaves fill out.
+     - Sign-off run release-1.4 (frozen placement, cells_moved)
+   * - E3
+     - Holding every other net while the change routes blocks pins of new cells under held wires, and nets so
+       freed fall outside the rerouted bound.
+     - moderate
+     - Holding under dont_touch did not keep the wires in place in development trials, so no net is held. The
+       router moves neighbours freely, and the bound counts them.
+     - Sign-off run release-1.4 (drc, frozen nets_rerouted)
+   * - E4
+     - A missing changed register whose cone holds no new register (``read_data_q[12]``, REVISION) is not found
+       by the script. ``read_data_q[15:13]`` did not change, and listing them copied three unchanged cones.
+     - moderate
+     - Only ``read_data_q[12]`` of the ID bits is listed. A missing register is found by sign-off's equivalence
+       of the final netlist with the patched netlist. The register-by-register proof before placement that the
+       reviewer asked for was not added.
+     - Sign-off run release-1.4 (equiv, rtl)
+   * - E5
+     - A changed register could be a plain flop in one netlist and an enable flop in the other, which leaves a DE
+       pin floating or missing.
+     - moderate
+     - The cone script stops when a changed register's kind of flop differs between the netlists. In this change
+       all 27 match.
+     - ECO stage log of release-1.4
+   * - E6
+     - An antenna diode on a dead net counted as a load, so the sweep kept its driver and left diodes floating.
+     - minor
+     - A diode is no load, and the diodes of a swept net are swept with it.
+     - Sign-off run release-1.4 (structure, antenna)
+   * - E7
+     - The setup sum of the new paths was 1.45 ns, and 2.6 ns with the tree's spread, not under 2 ns.
+     - minor
+     - Figures corrected. The slack is still about 9.5 ns.
+     - Sign-off run release-1.4 (slack)
+   * - E8
+     - Hold compares the earliest launch with the latest capture with OCV on the latency that the leaves do not
+       share, about 0.35 ns at ff. A delay behind the mux would also slow the copied divider path.
+     - moderate
+     - Hold repair runs at both corners on the new cells. The new paths' worst setup and hold are in the release
+       record.
+     - Sign-off run release-1.4 (slack at ff and ss)
+   * - E9
+     - The plan did not say how the chain description follows chain 5 from 871 to 879 flops.
+     - minor
+     - The DEF holds no scan chain section, and the scan shift check traces the chains from the netlist.
+     - Scan shift simulation on the changed layout (``make signoff``)
+
+The reviewer also worked these cases and found that they held: a write to BACKGROUND while BUSY is refused and
+keeps the value, and one in the cycle of START is served in the order accepted; BUSY falls only after the last
+beat, so a frame never mixes two values; a core reset alone clears BACKGROUND, and the first access after it reads
+0; an AXI reset alone keeps it; a tile with voxels of weight sum 0 and others gives each its own value; a swept
+gate that is still read keeps its load and is not swept; a cone input reached through buffers keeps its polarity;
+and the derived bounds add up from the plan's own figures. The testbench covers the first five with the cases
+of ``+test=frames``, ``midframe``, ``misprogram``, ``core_reset`` and ``axi_reset`` of the patched bench.

@@ -652,6 +652,130 @@ The specification's cell limit of 70,000 is a ceiling on the synthesized netlist
 because synthesis settings alone move the count by half. The first synthesis reports its cells by unit against
 this table.
 
+Engineering changes
+-------------------
+
+A change after release leaves the released design's RTL, scripts and settings exactly as they are, so that
+``make`` still rebuilds the released database bit for bit. The change is made of patches in ``eco/NAME/``, which
+``make`` applies to a copy of the sources in ``build/NAME/src``, and of a script on the released routed database.
+The method below serves every block of the scanner that follows this flow.
+
+#. The patched copy is synthesized by the unchanged synthesis script. Register names match between the two
+   netlists, gate and net names do not.
+#. The changed registers are listed by name in ``eco/NAME/registers.txt``. Registers of the new netlist that the
+   start netlist lacks are the new registers, and each of them must be listed. The cone of a register runs back
+   from its data pins (D, DE) through combinational cells to registers, ports, macros and the wrapped cells that
+   keep their names (``*u_cell``). The script stops if a new register drives a cell outside the cones, because a
+   changed register is then missing from the list, and if a changed register is a different kind of flop in the
+   two netlists, because its start cell is kept. A missing register whose cone holds no new register is not
+   found here, and sign-off's equivalence of the final netlist with the patched netlist finds it.
+#. The ECO stage opens the released database, checks its DEF against the release's digest, and copies the cones
+   in with names of their own (``eco_`` and the synthesis name). A cone input is joined to the net at the same
+   pin of the start database. The old data nets of the changed registers are cut, and every gate that is left
+   without a load is swept, back to registers, macros and wrapped cells, which are never swept. An antenna diode
+   counts as no load and is swept with its net.
+#. The fill cells are removed. Each new cell is placed at the mean of the cells that it connects to, six passes
+   over the cones so that a cone settles between its inputs and its register, and is then legalized with every
+   start cell locked.
+#. A new flop is the scan twin of its synthesized cell. Its clock and reset come from the nearest start register
+   whose pin the same root net drives (through buffers), that is from the leaf of the tree beside it. The new
+   flops are stitched, in name order, into the chain of the nearest scan flop on their clock, ahead of it, and
+   take its scan enable.
+#. Design-rule, setup and hold repair run with every start cell and every net outside the change held
+   (dont_touch), clock nets included, once on placement estimates and once on global routes with the routing
+   stage's setup margin of 0.25 ns.
+#. Only the new nets and the nets whose pins changed lose their wires and are routed again, with antenna
+   repair on the new wires. The detailed router also moves wires of neighbouring nets to make way, and holding
+   them under dont_touch did not keep them in place, so those nets count as rerouted too. Fill is placed again,
+   and the GDS, picture and hand-off views are written from the changed database.
+
+Untouched are the place and size of every start cell, the clock tree's cells and places, the power grid, the pins
+and the outline. The leaves that take the new flops gain sinks and are routed again, so their other sinks' clock
+arrivals move a little. Sign-off times them with the rest, and the clock report gives the tree's figures after
+the change. Fill cells are placed anew, and the ``[frozen]`` comparison leaves them out.
+
+Background value
+~~~~~~~~~~~~~~~~
+
+Release 1.4 adds BACKGROUND (0x01C) and ID[15:12] REVISION (*Interface*, section Registers). BACKGROUND is an
+8-bit control register of the register table on the ungated core clock, written through its enable like
+GEOMETRY. It feeds the output register of both normalizers, where it takes the place of the constant 0 for a
+voxel of weight sum 0, and the read mux of the register table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - unit
+     - change
+   * - ``background[7:0]``
+     - ``u_reg_table``
+     - new, 8 flops with the core reset
+   * - ``read_data_q[7:0]``, ``read_data_q[12]``
+     - ``u_reg_table``
+     - read mux: BACKGROUND at 0x01C, REVISION (1) in ID. Bits 13 to 15 read 0 in both releases
+   * - ``error_q``, ``table_refused_flag``
+     - ``u_reg_table``
+     - 0x01C is mapped and of class T
+   * - ``voxel[7:0]``
+     - both ``u_normalizer`` lanes
+     - BACKGROUND in place of 0 at weight sum 0
+
+The synthesized cones of these 27 changed and 8 new registers hold 579 cells: 202 in the register table, 180
+and 189 in the two normalizers and 8 between units. They have 599 inner nets and 162 inputs from the start
+database. A normalizer's cone holds the whole last stage of its divider, since the register's D pin sits behind
+it, so the divider's last stage in the start database is swept and replaced. The patch therefore adds 587 cells
+before repair.
+
+The normalizer cones are placed in the normalizers' own area at the east edge, where the swept stage stood, and
+the read and decode cones beside ``read_data_q`` in the register table (x of 2,200 to 2,800 um, y of 1,400 to
+1,650 um). The BACKGROUND flops take the mean of their loads, east of the accumulation banks and west of the
+normalizers (about x = 2,700 to 2,900 um, y = 1,120 um). They take the leaves of the core tree that clock
+the accumulator's read registers beside them, behind no clock gate, and join scan chain 5 ahead of
+``u_accumulator.read_word[18]``, which grows from 871 to 879 flops. The DEF holds no scan chain section, and the
+scan shift check traces the chains from the netlist, so it takes the new length from the layout.
+
+New paths
+~~~~~~~~~
+
+The new paths are short against the 12.5 ns period. BACKGROUND reaches each normalizer's output register through
+one mux, over at most 0.5 mm of wire, and the read mux over about 0.6 mm. At ss with OCV a flop's clock to
+output (0.6 ns), buffered wire (0.3 ns per mm), the mux (0.4 ns) and setup (0.3 ns) take about 1.5 ns of the
+12.1 ns left after uncertainty, and 2.6 ns with the 1.15 ns spread of the core tree against them. The copied divider
+stage keeps the release's paths from the normalizer's own registers, which the release met with about 1 ns to
+spare. Hold at ff is the risk: BACKGROUND and the read mux run between different leaves, whose arrivals at ff stand
+up to about 0.5 ns apart, against about 0.3 ns of clock to output and mux. With 5% OCV on the latency that the
+leaves do not share and the flow's 0.1 ns margin, a path may need about 0.35 ns of delay at ff, about 0.8 ns at
+ss. Hold repair runs at both corners on the new cells alone. A delay placed behind the mux would also sit on the
+copied divider path, so that path's setup slack after repair is in the run record. The new flops' scan path
+into ``read_word[18]`` is short and gets the same repair.
+
+Targets of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The change has its own sign-off configuration, ``signoff/compounder_background.toml``, which includes the
+specification's limits and adds a ``[frozen]`` table against release 1.3's final DEF. Its bounds are derived
+from the cone figures above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+   * - ``cells_moved``
+     - 0
+     - every start cell stays where it is
+   * - ``cells_added``
+     - 950
+     - 587 cells of the patch, grown by 53% for repair (release 1.3 went from 27,967 synthesized cells to 43,489
+       placed, 716 of them the clock tree), and a margin for antenna diodes
+   * - ``nets_rerouted``
+     - 4,000
+     - about 950 new nets, 162 cone inputs, 27 cut data nets, the inputs of the swept cells, 3 nets for each new
+       flop and 2 scan nets, about 1,200 in all, and the neighbouring nets that the router moves. Development
+       trials of the script moved 1,600 to 2,900 of those, so the bound allows 2,800 beside the change's own
+
 Status
 ------
 

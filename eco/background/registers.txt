@@ -10,7 +10,4 @@ u_reg_table.read_data_q[5]
 u_reg_table.read_data_q[6]
 u_reg_table.read_data_q[7]
 u_reg_table.read_data_q[12]
-u_reg_table.read_data_q[13]
-u_reg_table.read_data_q[14]
-u_reg_table.read_data_q[15]
 g_normalizer[*].u_normalizer.voxel[*]

@@ -136,6 +136,14 @@ def main():
             changed.append(name)
         else:
             new.append(name)
+    # a changed register keeps its start cell, so both netlists must give it the same kind of flop
+    def flop_kind(master):
+        return re.sub(r"_\d+$", "", master.split("__")[-1])
+
+    for name in changed:
+        old_master = old_instances[old_registers[register_base(name)]][0]
+        if flop_kind(old_master) != flop_kind(instances[name][0]):
+            sys.exit(f"eco_cones: {name} is a {instances[name][0]} in the new netlist and a {old_master} in the start")
     for pattern in patterns:
         if not any(matches(register_base(name), pattern) for name in changed + new):
             sys.exit(f"eco_cones: register pattern {pattern} matches nothing")

@@ -58,6 +58,25 @@ set start_masters [dict create]
 foreach inst [$block getInsts] {
   dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [$inst getLocation]
+}
+
+# a start cell that a step moved is named, since the change must leave every one in place
+proc report_moved_start_cells {step} {
+  global block start_places
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_places $name] && [dict get $start_places $name] ne [$inst getLocation]} {
+      incr moved
+      puts "functional eco: $step moved start cell $name"
+    }
+  }
+  puts "functional eco: $moved start cells moved after $step"
+}
+
 set changed_nets [dict create]
 proc touch {net} {
   global changed_nets
@@ -133,12 +152,14 @@ foreach entry $eco_register_pins {
 }
 
 # sweep the cells that the old data pins leave without loads
+# An antenna diode is no load. The diodes of a dead net go with it, and the antenna check adds any
+# that the new wires need.
 proc has_loads {net} {
   if {[llength [$net getBTerms]] > 0} {
     return 1
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
       return 1
     }
   }
@@ -176,6 +197,12 @@ while {[llength $work]} {
     }
     lappend swept [$inst getName]
     odb::dbInst_destroy $inst
+    foreach iterm [$net getITerms] {
+      if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend swept [[$iterm getInst] getName]
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
     foreach input $inputs {
       dict set changed_nets $input 1
       if {[lsearch -exact $work $input] < 0} {
@@ -268,6 +295,7 @@ proc legalise_new_cells {} {
     }
   }
   puts "functional eco: [dict size $before] new cells legalised, $far moved over 50 um"
+  report_moved_start_cells legalisation
 }
 legalise_new_cells
 
@@ -354,11 +382,19 @@ proc repair_new_paths {estimate margin} {
       }
     }
   }
+  # repair otherwise shifts start cells to make room, dont_touch or not
   set held_insts {}
+  set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $start_masters [$inst getName]] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held_insts $inst
+    if {[dict exists $start_masters [$inst getName]]} {
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     }
   }
   estimate_parasitics $estimate
@@ -370,11 +406,15 @@ proc repair_new_paths {estimate margin} {
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $hold_cells
+  report_moved_start_cells repair
   foreach net $held_nets {
     $net setDoNotTouch 0
   }
   foreach inst $held_insts {
     $inst setDoNotTouch 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   foreach inst [new_cells] {
     foreach iterm [$inst getITerms] {
@@ -400,6 +440,7 @@ proc route_changed_nets {} {
       odb::dbWire_destroy $wire
     }
   }
+
   global_route -end_incremental
 }
 
@@ -426,7 +467,21 @@ report_checks -path_delay min -corner fast -through [get_pins -of_objects [get_c
 report_checks -path_delay max -corner slow -format end -group_path_count 5
 report_checks -path_delay min -corner fast -format end -group_path_count 5
 
+# The router moves neighbouring wires to make way for the changed nets. Holding the other nets under
+# dont_touch did not keep them in place, so they are left free.
+# start cells stay put while antenna repair places its diodes
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set antennas [route_details $antenna_rounds]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+report_moved_start_cells routing
 filler_placement $fill_cells
 global_connect
 check_placement
