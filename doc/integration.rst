@@ -427,3 +427,14 @@ from release 1.3's run of the check.
      - 3.503 (``rst_n``)
      - 0 of 9
      - none
+
+Engineering changes
+-------------------
+
+Release 1.4 is release 1.3 with one engineering change, BACKGROUND at 0x01C and REVISION in ID[15:12]
+(*Interface*, section Registers). Software reads REVISION to tell the two apart: 1 from release 1.4, 0 before,
+where 0x01C ends with SLVERR. A block that never writes BACKGROUND gives release 1.3's voxels exactly. The pins,
+outline, power grid and every start cell's place are those of release 1.3, so its outline, pin and power notes
+above hold unchanged. The hand-off views of release 1.4 are built from the changed database into
+``build/background/views`` and its GDS into ``build/background/final``. Timing figures of release 1.4 are in the
+release record.

@@ -172,3 +172,72 @@ to its loads. ``make final`` draws it from the ECO layout. The picture below was
 
 .. image:: ../runs/clock-tree.png
    :width: 600
+
+Background change
+-----------------
+
+Release 1.4 adds BACKGROUND and REVISION as an engineering change on release 1.3 (*Specification*, section
+Engineering changes). The testbench and the model of release 1.3 stay as they are, and their changes are the
+patches ``eco/background/tb.patch`` and ``eco/background/model.patch``, which ``make`` applies to the copy in
+``build/background/src``. The patched testbench keeps the twelve runs, so the new cases go into them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - new cases
+   * - regs
+     - BACKGROUND's reset value, its read-back under all 16 byte strobes, all-ones and random writes, ID with
+       REVISION, and 0x01C off the unmapped list (0x024 in its place)
+   * - frames
+     - BACKGROUND at 0x3C, writes to it refused between three continuous frames (TABLE_REFUSED set, value kept,
+       every voxel compared), then 0xC3 taken at the next start
+   * - midframe
+     - a write right after START refused with BUSY and TABLE_REFUSED, the frame's voxels at the old value
+   * - misprogram
+     - a frame at the source volume's edge with BACKGROUND at 0x00, then 0xA5, then 0x5A with an angle of WEIGHT 0
+       enabled
+   * - core_reset
+     - a reset in mid-frame with BACKGROUND at 0x7E, a read of it in the first cycle after the reset (0), the next
+       frame's voxels of weight sum 0 at 0x00, and a write in the first cycle after a second reset
+   * - axi_reset
+     - an AXI reset in mid-frame with BACKGROUND at 0xB4, a read in the first cycle after it (0xB4) and a write
+       there refused because the frame still runs
+   * - backpressure, both_resets, random
+     - BACKGROUND at 0xE1 under long voxel-port stalls, a random value before each round of both resets, and
+       random values and strobes in the random run
+
+None of the workload's cases has a voxel of weight sum 0, so the frames that need them narrow every angle's source
+volume in x, which leaves 416 to 832 such voxels in a tile. The patched bench runs in 16 s in sign-off. It was also
+run in the simulator with the kit's cell models, and a copy of the RTL in which BACKGROUND is not refused while
+BUSY, one in which the normalizer gives 0, and one in which its reset is lost each failed it.
+
+The locked testbench of release 1.3, run once on the patched RTL, passes eight runs and fails only where the
+interface changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first failure
+   * - regs
+     - 1,407.2 ns: ID read after reset returned ``0000125c``, expected ``0000025c``. Further on, a read and a write
+       of 0x01C ended with OKAY, expected SLVERR
+   * - core_reset
+     - 59,432.2 ns: ID read after a core reset returned ``0000125c``
+   * - axi_reset
+     - 133,357.2 ns: ID read after an AXI reset returned ``0000125c``
+   * - both_resets
+     - 16,957.2 ns: ID read in the first cycle after both resets returned ``0000125c``
+
+The sign-off draw of mutants on the patched RTL put none on the new logic. Six more draws (seeds 1 to 6) put one
+there, on the changed refusal decode, which ``+test=regs`` caught. Seventeen mutants of the new logic made by hand
+(decode, reset value and reset, refusal while BUSY, strobes, write data, read mux, REVISION, the voxel mux in
+each lane) were each caught by the patched testbench in the simulator. Not covered: a BACKGROUND write presented
+with START, the reset sweeps across a write or read of BACKGROUND itself, and voxels of weight sum 0 in the frames
+of ``both_resets``.
+
+The four-state run (``make check-xprop``) takes the patched copy of ``checks/xprop.sv`` (``eco/background/
+checks.patch``), which also reads BACKGROUND after each reset, writes it before the frame and holds the read data
+and the voxel data to known values at every handshake. It failed on a copy of the RTL without BACKGROUND's reset
+(the first read's data unknown).
