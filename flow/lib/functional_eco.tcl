@@ -18,11 +18,21 @@ proc with_test_ports_free {script} {
   return $result
 }
 
+# The database holds a netlist's names with their brackets escaped, as the reader of the start netlist
+# left them. New cells and nets take the same form, or their DEF names differ from the netlist's and
+# extraction can't match their pins.
+proc db_name {name} {
+  if {[string first "\\" $name] >= 0} {
+    return $name
+  }
+  string map {[ \\[ ] \\]} $name
+}
+
 proc inst_named {name} {
   global block
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    set inst [$block findInst [db_name $name]]
   }
   if {$inst eq "NULL"} {
     error "functional eco: no cell $name in the start database"
@@ -38,7 +48,7 @@ proc pin_net {inst pin} {
   }
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "eco_[string map {. _ [ _ ] _ $ _} [$inst getName]]_$pin"]
+    set net [odb::dbNet_create $block "eco_[string map {\\ {} . _ [ _ ] _ $ _} [$inst getName]]_$pin"]
     $iterm connect $net
   }
   return $net
@@ -92,7 +102,7 @@ set new_flops {}
 foreach entry $eco_new_registers {
   lassign $entry name master
   regsub {__(e?df)} $master {__s\1} scan_master
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $scan_master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $scan_master] [db_name $name]]
   lappend new_insts $inst
   lappend new_flops $inst
 }
@@ -100,11 +110,11 @@ foreach entry $eco_new_registers {
 # cone cells and their inner nets
 set new_nets [dict create]
 foreach name $eco_nets {
-  dict set new_nets $name [odb::dbNet_create $block $name]
+  dict set new_nets $name [odb::dbNet_create $block [db_name $name]]
 }
 foreach entry $eco_cells {
   lassign $entry name master
-  lappend new_insts [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lappend new_insts [odb::dbInst_create $block [[ord::get_db] findMaster $master] [db_name $name]]
 }
 
 proc source_net {kind args} {
@@ -460,9 +470,11 @@ estimate_parasitics -global_routing
 report_stage eco_routed_repaired $route_setup_margin
 set new_names [lmap inst [new_cells] {$inst getName}]
 puts "functional eco: [llength $new_names] cells added, [dict size $changed_nets] nets to route"
-report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_cells $new_names]] \
+# one name at a time, since the timer takes a list of escaped names as one name
+set new_sta_cells [lmap name $new_names {get_cells $name}]
+report_checks -path_delay max -corner slow -through [get_pins -of_objects $new_sta_cells] \
   -fields {fanout capacitance slew} > $stage_dir/new_setup_paths.rpt
-report_checks -path_delay min -corner fast -through [get_pins -of_objects [get_cells $new_names]] \
+report_checks -path_delay min -corner fast -through [get_pins -of_objects $new_sta_cells] \
   -fields {fanout capacitance slew} > $stage_dir/new_hold_paths.rpt
 report_checks -path_delay max -corner slow -format end -group_path_count 5
 report_checks -path_delay min -corner fast -format end -group_path_count 5
