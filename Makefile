@@ -243,6 +243,21 @@ define signoff_and_checks
 	test $$failed -eq 0
 endef
 
+# Report of the change's paths on the last sign-off run's extraction: setup at ss and hold at ff through the
+# added cells, from and into the added flops, beside the block's worst. No bound of its own; it fails only when
+# it cannot run.
+.PHONY: eco-new-paths
+eco-new-paths: checks/new_paths.tcl $(SDC) $(TECH_FILES)
+	@mkdir -p $(ECO_DIR)/checks
+	@for corner in ss:ss_100C_1v60 ff:ff_n40C_1v95; do \
+	  CORNER=$${corner%%:*} DEF=$(ECO_DIR)/eco/$(DESIGN).def SPEF=$(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef \
+	    CHANGE=$(ECO_DIR)/eco/change.txt SDC=$(SDC) TECH_DIR=$(TECH_DIR) \
+	    openroad -no_splash -no_init -exit checks/new_paths.tcl > $(ECO_DIR)/checks/new_paths_$${corner%%:*}.log 2>&1 \
+	    || { tail -5 $(ECO_DIR)/checks/new_paths_$${corner%%:*}.log; exit 1; }; \
+	  grep -q '^new_paths: done' $(ECO_DIR)/checks/new_paths_$${corner%%:*}.log || exit 1; \
+	  sed -n '/^paths, /,/^Startpoint/p' $(ECO_DIR)/checks/new_paths_$${corner%%:*}.log | grep -v '^Startpoint'; \
+	done
+
 .PHONY: signoff-checks
 signoff: eco-final eco-views
 	$(call signoff_and_checks,run)
