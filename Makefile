@@ -243,6 +243,26 @@ define signoff_and_checks
 	test $$failed -eq 0
 endef
 
+# The release's testbench and model as they stand, on the RTL with the change's RTL patch alone, through
+# sign-off's bench check under a generated copy of the change's configuration. The runs are expected to fail
+# only where the interface changed; this prints each run's result and fails only when the bench did not run.
+ECO_LOCKED := $(ECO_DIR)/locked-bench
+.PHONY: eco-locked-bench
+eco-locked-bench: $(ECO_SRC)/design.json
+	rm -rf $(ECO_LOCKED)
+	mkdir -p $(ECO_LOCKED)/patches
+	cp eco/$(ECO_NAME)/rtl.patch $(ECO_LOCKED)/patches/
+	python3 eco/apply_patch.py $(ECO_LOCKED)/patches $(ECO_LOCKED)/src
+	sed -e '0,/^name = /s|^name = .*|name = "$(SIGNOFF_CONFIG)_locked_bench"|' -e 's|$(ECO_SRC)/|$(ECO_LOCKED)/src/|g' \
+	  signoff/$(SIGNOFF_CONFIG).toml > $(ECO_LOCKED)/config.toml
+	grep -q '^design = "$(ECO_LOCKED)/src/design.json"' $(ECO_LOCKED)/config.toml
+	signoff run $(ECO_LOCKED)/config.toml --only bench --out $(ECO_LOCKED)/signoff > $(ECO_LOCKED)/signoff.log 2>&1; \
+	  grep -E '^(PASS|FAIL|ERROR) +bench|^SIGNOFF' $(ECO_LOCKED)/signoff.log
+	python3 -c 'import json, sys; items = json.load(open("$(ECO_LOCKED)/signoff/report.json"))["checks"]["bench"]["items"]; \
+	  runs = [item for item in items if item["name"].startswith("run/")]; \
+	  [print(item["name"], item["status"], item["text"][:200]) for item in runs]; \
+	  sys.exit(0 if runs else "eco-locked-bench: the bench ran no test")'
+
 # Report of the change's paths on the last sign-off run's extraction: setup at ss and hold at ff through the
 # added cells, from and into the added flops, beside the block's worst. No bound of its own; it fails only when
 # it cannot run.
