@@ -263,6 +263,13 @@ eco-locked-bench: $(ECO_SRC)/design.json
 	  [print(item["name"], item["status"], item["text"][:200]) for item in runs]; \
 	  sys.exit(0 if runs else "eco-locked-bench: the bench ran no test")'
 
+# Mutants of the change's new logic (tests/cases/$(ECO_NAME)_mutants), each through sign-off's bench check on
+# a patched copy of its own. Fails when one survives or a bench does not run.
+.PHONY: eco-mutants
+eco-mutants: $(ECO_SRC)/design.json eco/run_mutants.py
+	python3 eco/run_mutants.py --mutants tests/cases/$(ECO_NAME)_mutants --change eco/$(ECO_NAME) \
+	  --config signoff/$(SIGNOFF_CONFIG).toml --eco-src $(ECO_SRC) --out $(ECO_DIR)/mutants --jobs 4
+
 # Report of the change's paths on the last sign-off run's extraction: setup at ss and hold at ff through the
 # added cells, from and into the added flops, beside the block's worst. No bound of its own; it fails only when
 # it cannot run.
