@@ -436,5 +436,7 @@ Release 1.4 is release 1.3 with one engineering change, BACKGROUND at 0x01C and 
 where 0x01C ends with SLVERR. A block that never writes BACKGROUND gives release 1.3's voxels exactly. The pins,
 outline, power grid and every start cell's place are those of release 1.3, so its outline, pin and power notes
 above hold unchanged. The hand-off views of release 1.4 are built from the changed database into
-``build/background/views`` and its GDS into ``build/background/final``. Timing figures of release 1.4 are in the
-release record.
+``build/background/views`` and its GDS into ``build/background/final``. Its timing figures and the views' insertion
+delays are in the record release-1.4. The latest ``clk`` insertion grew by up to 0.047 ns (2.959 ns at ss against
+2.912), because the router moved the wire of a branch of the core tree while it routed the change; the earliest
+and ``axi_clk``'s stand as in release 1.3.

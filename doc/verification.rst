@@ -168,7 +168,7 @@ fast-corner extraction, it must also mark its ff line as not measured.
 ``make clock-tree-picture`` draws the core tree of the latest layout with a tree over its floorplan, each
 cell and net coloured by level, with routed wires where the DEF has them and otherwise lines from each driver
 to its loads. ``make final`` draws it from the ECO layout. The picture below was drawn by
-``make clock-tree-picture`` from the routed block of release 1.2.
+``make signoff`` (``make eco-final``) from the routed block of release 1.4.
 
 .. image:: ../runs/clock-tree.png
    :width: 600
@@ -212,8 +212,9 @@ volume in x, which leaves 416 to 832 such voxels in a tile. The patched bench ru
 run in the simulator with the kit's cell models, and a copy of the RTL in which BACKGROUND is not refused while
 BUSY, one in which the normalizer gives 0, and one in which its reset is lost each failed it.
 
-The locked testbench of release 1.3, run once on the patched RTL, passes eight runs and fails only where the
-interface changed:
+The locked testbench of release 1.3, run on the patched RTL (``make eco-locked-bench``, which applies
+``rtl.patch`` alone and runs sign-off's bench check on that copy), passes eight runs and fails only where the
+interface changed. The first failure of each failing run, from the release-1.4 build:
 
 .. list-table::
    :header-rows: 1
@@ -221,8 +222,8 @@ interface changed:
    * - run
      - first failure
    * - regs
-     - 1,407.2 ns: ID read after reset returned ``0000125c``, expected ``0000025c``. Further on, a read and a write
-       of 0x01C ended with OKAY, expected SLVERR
+     - 1,407.2 ns: ID read after reset returned ``0000125c``, expected ``0000025c``. In a development run, not
+       kept, a read and a write of 0x01C further on ended with OKAY, expected SLVERR
    * - core_reset
      - 59,432.2 ns: ID read after a core reset returned ``0000125c``
    * - axi_reset
@@ -231,10 +232,14 @@ interface changed:
      - 16,957.2 ns: ID read in the first cycle after both resets returned ``0000125c``
 
 The sign-off draw of mutants on the patched RTL put none on the new logic. Six more draws (seeds 1 to 6) put one
-there, on the changed refusal decode, which ``+test=regs`` caught. Seventeen mutants of the new logic made by hand
-(decode, reset value and reset, refusal while BUSY, strobes, write data, read mux, REVISION, the voxel mux in
-each lane) were each caught by the patched testbench in the simulator. Not covered: a BACKGROUND write presented
-with START, the reset sweeps across a write or read of BACKGROUND itself, and voxels of weight sum 0 in the frames
+there, on the changed refusal decode, which ``+test=regs`` caught. Seventeen mutants of the new logic, each a
+changed copy of the RTL (decode, reset value and reset, refusal while BUSY, strobes, write data, read mux,
+REVISION, the voxel mux in each lane), were each caught by the patched testbench in the simulator in
+development; they were not kept. Thirteen of the same kinds are kept as patches in
+``tests/cases/background_mutants``, and ``make eco-mutants`` puts each through sign-off's bench check on a
+patched copy of its own. On the release-1.4 build all thirteen were caught (record release-1.4).
+Not covered: a BACKGROUND write presented with START, the reset sweeps across a write or read of BACKGROUND
+itself, and voxels of weight sum 0 in the frames
 of ``both_resets``.
 
 The four-state run (``make check-xprop``) takes the patched copy of ``checks/xprop.sv`` (``eco/background/
