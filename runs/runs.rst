@@ -5,7 +5,8 @@ Each row is one run of the flow on the full design. Setup is the worst slack at 
 (ss_100C_1v60) in the functional mode and hold the worst at the fast corner (ff_n40C_1v95). A record of
 each run that decided something stands beside this table. Overflow is counted against the routing tracks;
 global routing also keeps a reserve by layer adjustments, which some tiles exceed. ``runs/signoff.csv`` holds
-the figures of run release-1.3, written by sign-off's record option.
+the figures of runs release-1.3 (configuration ``compounder``) and release-1.4 (``compounder_background``),
+written by sign-off's record option.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +252,25 @@ the figures of run release-1.3, written by sign-off's record option.
      - 0
      - 0.468
      - release-1.3
+   * - release-1.4, first run
+     - ``151f3c8``
+     - make signoff from a clean checkout, the change on release 1.3's DEF, SIGNOFF FAIL on parasitics, power and
+       IR drop (new names unescaped in the DEF), so not released
+     - passed, figure not kept
+     - 0
+     - passed, figure not kept
+     - 0 on the tracks
+     - 0
+     - not kept
+     - release-1.4
+   * - release-1.4
+     - ``5931214``
+     - make signoff from a clean checkout, the change on release 1.3's DEF, SIGNOFF PASS of
+       ``compounder_background``, two own checks failing
+     - +1.010
+     - 0
+     - +0.115
+     - 0 on the tracks
+     - 0
+     - 0.471
+     - release-1.4
