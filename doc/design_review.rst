@@ -171,8 +171,11 @@ fixes given here. The figures of the built tree are those of record clock-tree-1
        by 2.66 to 2.85), so the chain balanced at ss leaves the crossing means 0.02 ns later to 0.09 ns earlier
        at ff, inside the 0.1 ns bound.
      - none (held)
-     - None. The ECO stage balances at ss only, so the offset at ff is not measured by the flow.
-     - Sign-off's hold check at ff on the paths between the clocks
+     - None. The ECO stage balances at ss only. The clock report measures the offset at ff as well, from
+       sign-off's ff extraction: 0.077 ns on a rebuild of release 1.3 and 0.089 ns in release 1.4, inside the
+       bound.
+     - Sign-off's hold check at ff on the paths between the clocks; the clock report's ff line (record
+       release-1.4)
    * - T2
      - The 11 to 13 ``clkbuf_2`` of the AXI chain put the AXI registers 13 to 15 cells from their pin, above the
        core tree's bound of 10 levels.
