@@ -382,7 +382,10 @@ bench check, and the patched testbench caught all 13:
 CI
 --
 
-Not yet run on the record commit when this record was written.
+``.ci/run`` on a fresh clone of ``504e506`` (the record commit) with an empty ``HOME`` passed in 512 s
+(``ci: 8 passed, 0 failed``), the change's ``lock,design,bench`` on its patched copy among the steps (lock not
+applicable there, since a fresh clone has no locked folder beside it). It had also passed on the release commit
+``5931214`` in 562 s.
 
 Not run
 -------
