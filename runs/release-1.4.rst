@@ -95,6 +95,12 @@ compared net by net with release 1.3's): the top net, 2 quad, 8 branch, 29 mid a
 places and connections stand as frozen, which is what the frozen check compares. Their wire moved, and with it
 the latest arrival (below).
 
+The stage's global router warned twice that the pins of 35 nets had left their global routes (GRT-1345, first
+``_0168_``) after repair resized new cells. Those nets were routed again in detail, and sign-off's routing, LVS
+and parasitics checks pass on them. The stage's hold repair found no violation to mend either time (RSZ-0033). Its first report, right after
+placement, read hold at -0.278 ns at fast, but it comes before the script estimates any parasitics of the new
+nets, and after the first repair the stage read +0.117 ns.
+
 Run times
 ---------
 
