@@ -180,6 +180,13 @@ $(ECO_DIR)/cones.tcl: $(ECO_DIR)/synth/$(DESIGN).v $(NETLIST) eco/$(ECO_NAME)/re
 	  || { cat $(@D)/cones.log; exit 1; }
 	@cat $(@D)/cones.log
 
+# the clock tree's wiring on the pin layers, which the new cells keep off
+TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+$(ECO_DIR)/clock_keepout.tcl: $(RESULTS)/eco/$(DESIGN).def flow/lib/held_wires.py
+	@mkdir -p $(@D)
+	python3 flow/lib/held_wires.py keepout $< $(TECH_LEF) $@
+
 functional-eco: $(ECO_DIR)/eco/$(DESIGN).odb
 
 $(ECO_DIR)/eco/$(DESIGN).def $(ECO_DIR)/eco/$(DESIGN).v: $(ECO_DIR)/eco/$(DESIGN).odb

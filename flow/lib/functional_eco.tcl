@@ -177,6 +177,7 @@ proc has_loads {net} {
 }
 
 set swept {}
+set removed_nets {}
 set work [lsort -unique [lmap net $old_data_nets {$net getName}]]
 while {[llength $work]} {
   set net [$block findNet [lindex $work 0]]
@@ -222,6 +223,7 @@ while {[llength $work]} {
   }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     dict unset changed_nets [$net getName]
+    lappend removed_nets [$net getName]
     odb::dbNet_destroy $net
   }
 }
@@ -275,6 +277,12 @@ foreach inst $new_insts {
     error "functional eco: [$inst getName] connects to no placed cell"
   }
 }
+
+# New cells keep off the clock tree's wiring on li1 and met1, where the router could reach their pins only by
+# moving the tree's wires.
+source $::env(CLOCK_KEEPOUT)
+set keepouts [lmap box $clock_keepout {odb::dbBlockage_create $block {*}$box}]
+puts "functional eco: [llength $keepouts] keep-outs over the clock wiring"
 
 # Legalise the new cells beside their loads, every start cell held. A cell that lands far from its
 # first place is named, since its wires then cost time.
@@ -479,34 +487,21 @@ report_checks -path_delay min -corner fast -through [get_pins -of_objects $new_s
 report_checks -path_delay max -corner slow -format end -group_path_count 5
 report_checks -path_delay min -corner fast -format end -group_path_count 5
 
-# The router moves neighbouring wires to make way for the changed nets. Holding the other nets under
-# dont_touch did not keep them in place, so they are left free.
-# start cells stay put while antenna repair places its diodes
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+# Detailed routing and antenna repair run in sessions of their own, on a DEF in which every other net is
+# held as special wiring, since the router otherwise moves neighbouring wires, clock nets included, to make
+# way for the changed nets. The placed DEF keeps the start wiring of every unchanged net.
+foreach blockage $keepouts {
+  odb::dbBlockage_destroy $blockage
 }
-set antennas [route_details $antenna_rounds]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-report_moved_start_cells routing
-filler_placement $fill_cells
-global_connect
-check_placement
+write_def $stage_dir/placed.def
+set stream [open $stage_dir/route_nets.txt w]
+puts $stream [join [lsort [dict keys $changed_nets]] \n]
+close $stream
+set stream [open $stage_dir/removed_nets.txt w]
+puts $stream [join [lsort $removed_nets] \n]
+close $stream
 
-set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
-if {$antennas > 0} {
-  error "functional eco: $antennas nets break an antenna rule, see $stage_dir/antenna.rpt"
-}
-write_db $stage_dir/$design.odb
-write_def $stage_dir/$design.def
-write_verilog -remove_cells $fill_cells $stage_dir/$design.v
-
-set stream [open $stage_dir/change.txt w]
+set stream [open $stage_dir/change_placed.txt w]
 puts $stream "added [llength [new_cells]]"
 puts $stream "swept [llength $swept]"
 puts $stream "nets [dict size $changed_nets]"
@@ -520,4 +515,4 @@ foreach name [lmap inst [new_cells] {$inst getName}] {
   puts $stream "added $name"
 }
 close $stream
-puts "functional eco: [expr {[clock seconds] - $start_time}] s from the start database to the routed change"
+puts "functional eco: [expr {[clock seconds] - $start_time}] s from the start database to the placed change"

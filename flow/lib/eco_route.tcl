@@ -1,0 +1,95 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+foreach part {common route} {
+  source $flow_dir/settings/$part.tcl
+}
+set tech_dir $::env(TECH_DIR)
+set stage_dir $::env(STAGE_DIR)
+set_thread_count $thread_count
+source $flow_dir/lib/hooks.tcl
+set start_time [clock seconds]
+
+read_lef $tech_lef
+read_lef $tech_dir/$tech_cell_lef
+read_lef $tech_dir/$tech_sram_lef
+read_def $::env(HELD_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set routed_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    lappend routed_nets $net
+  }
+}
+puts "eco route: [llength $routed_nets] nets to route"
+
+# every cell stays where the change placed it, and antenna diodes fill the gaps
+set held_names [dict create]
+foreach inst [$block getInsts] {
+  dict set held_names [$inst getName] 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# long changed nets off met1, as in routing
+set long_nets {}
+foreach net $routed_nets {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set pin [$bterm getBBox]
+    lappend xs [$pin xCenter]
+    lappend ys [$pin yCenter]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[$net getSigType] eq "SIGNAL" && $span >= $long_net_length * $dbu} {
+    lappend long_nets [$net getName]
+  }
+}
+keep_nets_on_layers $long_nets $long_net_layers
+puts "eco route: [llength $long_nets] nets of $long_net_length um or more kept to $long_net_layers"
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+route_globally $stage_dir/congestion.rpt
+
+# detailed route, then antenna repair and route again while the check finds any
+set stream [open $tech_dir/$tech_antenna_cells]
+set antenna_master [lindex [read $stream] 0]
+close $stream
+detailed_route -output_drc $stage_dir/drc.rpt \
+  -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+set violations [check_antennas]
+for {set round 0} {$round < $antenna_rounds && $violations > 0} {incr round} {
+  repair_antennas $antenna_master -ratio_margin $antenna_ratio_margin
+  detailed_route -output_drc $stage_dir/drc.rpt \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+  set violations [check_antennas]
+}
+puts "eco route: $violations nets over the antenna limit after $round repairs"
+
+set diodes {}
+foreach inst [$block getInsts] {
+  if {![dict exists $held_names [$inst getName]]} {
+    lappend diodes [$inst getName]
+  }
+}
+set stream [open $stage_dir/antenna_cells.txt w]
+puts $stream [join $diodes \n]
+close $stream
+
+write_def $stage_dir/routed.def
+puts "eco route: [llength $diodes] diodes added, [expr {[clock seconds] - $start_time}] s"
