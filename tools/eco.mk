@@ -9,15 +9,32 @@ $(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DIR)/synth/inputs.sha256
 	@$(REPORT_TIME)
 
 # the change on release 1.3's routed database
+# The change is placed and repaired in one session, off the clock tree's wiring on the pin layers. A second
+# session routes it on a DEF in which every other net is held as special wiring, but for the signal nets that
+# cross new cells on the pin layers, and a third fills it. The stage fails if any other net differs from the
+# start DEF.
 FUNCTIONAL_ECO_SCRIPTS := flow/settings/common.tcl flow/settings/scan.tcl flow/settings/clock.tcl flow/settings/repair.tcl \
   flow/settings/route.tcl flow/settings/eco.tcl flow/lib/corners.tcl flow/lib/hooks.tcl $(LAYOUT_HOOKS) \
-  flow/lib/functional_eco.tcl
+  flow/lib/functional_eco.tcl flow/lib/held_wires.py flow/lib/eco_route.tcl flow/lib/eco_finish.tcl
 
-$(ECO_DIR)/eco/inputs.sha256: FORCE $(ECO_DIR)/start.ok $(RESULTS)/eco/$(DESIGN).odb $(ECO_DIR)/cones.tcl $(SDC) \
-  $(TECH_FILES) $(FUNCTIONAL_ECO_SCRIPTS)
+$(ECO_DIR)/eco/inputs.sha256: FORCE $(ECO_DIR)/start.ok $(RESULTS)/eco/$(DESIGN).odb $(ECO_DIR)/cones.tcl \
+  $(ECO_DIR)/clock_keepout.tcl $(SDC) $(TECH_FILES) $(FUNCTIONAL_ECO_SCRIPTS)
 	$(call hash_inputs,$(LAYPNR) --version,$(TECH_SETUP))
 
 $(ECO_DIR)/eco/$(DESIGN).odb: $(ECO_DIR)/eco/inputs.sha256
-	START_DB=$(RESULTS)/eco/$(DESIGN).odb CONES=$(ECO_DIR)/cones.tcl SDC=$(SDC) TECH_DIR=$(TECH_DIR) STAGE_DIR=$(@D) \
+	@date +%s > $(@D)/start.time
+	CLOCK_KEEPOUT=$(ECO_DIR)/clock_keepout.tcl START_DB=$(RESULTS)/eco/$(DESIGN).odb CONES=$(ECO_DIR)/cones.tcl \
+	  SDC=$(SDC) TECH_DIR=$(TECH_DIR) STAGE_DIR=$(@D) \
 	  $(LAYOUT) -log $(@D)/eco.log flow/lib/functional_eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
-	@$(REPORT_TIME)
+	sed -n 's/^added //p' $(@D)/change_placed.txt | tail -n +2 > $(@D)/new_cells.txt
+	python3 flow/lib/held_wires.py hold $(@D)/placed.def $(@D)/route_nets.txt $(TECH_LEF) $(@D)/held.def \
+	  --free-cells $(@D)/new_cells.txt --cell-lef $(TECH_DIR)/sky130_fd_sc_hd.lef --freed $(@D)/freed_nets.txt
+	HELD_DEF=$(@D)/held.def TECH_DIR=$(TECH_DIR) STAGE_DIR=$(@D) \
+	  $(LAYOUT) -log $(@D)/route.log flow/lib/eco_route.tcl > /dev/null || { tail -20 $(@D)/route.log; exit 1; }
+	python3 flow/lib/held_wires.py splice $(@D)/placed.def $(@D)/routed.def $(@D)/spliced.def
+	ROUTED_DEF=$(@D)/spliced.def TECH_DIR=$(TECH_DIR) STAGE_DIR=$(@D) \
+	  $(LAYOUT) -log $(@D)/finish.log flow/lib/eco_finish.tcl > /dev/null || { tail -20 $(@D)/finish.log; exit 1; }
+	cat $(@D)/route_nets.txt $(@D)/freed_nets.txt > $(@D)/rerouted_nets.txt
+	python3 flow/lib/held_wires.py compare $(RESULTS)/eco/$(DESIGN).def $(@D)/$(DESIGN).def $(@D)/rerouted_nets.txt \
+	  $(@D)/removed_nets.txt
+	@echo "$(@D): $$(( $$(date +%s) - $$(cat $(@D)/start.time) )) s"
