@@ -295,9 +295,13 @@ release-1.4 are those of the release record.
      - Holding every other net while the change routes blocks pins of new cells under held wires, and nets so
        freed fall outside the rerouted bound.
      - moderate
-     - Holding under dont_touch did not keep the wires in place in development trials, so no net is held. The
-       router moves neighbours freely, and the bound counts them.
-     - Sign-off run release-1.4 (drc, frozen nets_rerouted)
+     - Holding under dont_touch did not keep the wires in place in development trials. Release 1.4's first
+       routing let the router move neighbours freely, the clock tree's among them, and the bound counted them.
+       The ECO stage now holds every other net as fixed wiring. New cells keep off the tree's li1 and met1
+       wiring, and the signal nets that cross new cells there are freed and counted among the rerouted nets.
+       A new cell under held clock wiring stops the stage.
+     - Sign-off run release-1.4 (drc, frozen nets_rerouted); the ECO stage's comparison of the unchanged nets
+       with the start DEF
    * - E4
      - A missing changed register whose cone holds no new register (``read_data_q[12]``, REVISION) is not found
        by the script. ``read_data_q[15:13]`` did not change, and listing them copied three unchanged cones.

@@ -60,11 +60,24 @@ foreach net $routed_nets {
 keep_nets_on_layers $long_nets $long_net_layers
 puts "eco route: [llength $long_nets] nets of $long_net_length um or more kept to $long_net_layers"
 
+# The held wiring already takes its tracks out of the global router's capacity, so the routing stage's
+# adjustments would count it twice. With them, nets in the normalizers ran up to four times their length.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+  set_global_routing_layer_adjustment $layer 0
 }
 route_globally $stage_dir/congestion.rpt
+
+# Antennas are counted on the routed nets alone. A held net's shapes stand widened for its rule's spacing,
+# which would read as an antenna on the trunk of the clock tree.
+proc routed_antennas {} {
+  global routed_nets
+  set count 0
+  foreach net $routed_nets {
+    incr count [check_antennas -net [$net getName]]
+  }
+  return $count
+}
 
 # detailed route, then antenna repair and route again while the check finds any
 set stream [open $tech_dir/$tech_antenna_cells]
@@ -72,14 +85,20 @@ set antenna_master [lindex [read $stream] 0]
 close $stream
 detailed_route -output_drc $stage_dir/drc.rpt \
   -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
-set violations [check_antennas]
+set violations [routed_antennas]
 for {set round 0} {$round < $antenna_rounds && $violations > 0} {incr round} {
   repair_antennas $antenna_master -ratio_margin $antenna_ratio_margin
   detailed_route -output_drc $stage_dir/drc.rpt \
     -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
-  set violations [check_antennas]
+  set violations [routed_antennas]
 }
 puts "eco route: $violations nets over the antenna limit after $round repairs"
+set stream [open $stage_dir/drc.rpt]
+set drc [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+if {$drc > 0 || $violations > 0} {
+  error "eco route: $drc routing violations and $violations antenna violations left, see $stage_dir/drc.rpt"
+}
 
 set diodes {}
 foreach inst [$block getInsts] {

@@ -1,17 +1,4 @@
-"""Hold the routed wires of a DEF while the router works on a few nets.
-
-hold: every net that is not listed to route moves from NETS to SPECIALNETS, with its wiring written as
-special wiring of the same shapes. The router takes special wiring as fixed, so it neither moves nor
-reroutes those nets, and routes the listed nets round them.
-
-splice: the routed DEF gets its held nets back as regular nets, each exactly as the placed DEF's text had it.
-
-keepout: the boxes of the clock nets' wiring on li1 and met1, where a new cell must not stand, since the
-router could reach its pins there only by moving a clock net.
-
-compare: every net of the start DEF that was neither listed to route nor removed must stand in the changed DEF
-with the same connections and wiring.
-"""
+"""Holds the routed wires of a DEF fixed while the router works on a few nets, and splices its routes back."""
 
 import argparse
 import re
@@ -27,7 +14,7 @@ def read_sections(path):
     sections = {}
     start = None
     for index, line in enumerate(lines):
-        match = re.match(r"^(SPECIALNETS|NETS) (\d+) ;", line)
+        match = re.match(r"^(COMPONENTS|BLOCKAGES|SPECIALNETS|NETS) (\d+) ;", line)
         if match:
             start = (match.group(1), index)
         elif start and line == f"END {start[0]}":
@@ -78,6 +65,36 @@ def layer_widths(tech_lef):
         elif words[0] == "END" and len(words) == 2 and words[1] == layer:
             layer = None
     return widths
+
+
+def layer_spacings(tech_lef):
+    """each routing layer's spacing at the narrowest width and shortest run"""
+    spacings = {}
+    layer = None
+    for line in Path(tech_lef).read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["LAYER"] and len(words) == 2:
+            layer = words[1]
+        elif layer and layer not in spacings and len(words) >= 3 and words[:2] == ["WIDTH", "0"]:
+            spacings[layer] = round(float(words[2]) * 1000)
+    return spacings
+
+
+def rule_spacings(lines):
+    rules = {}
+    current = None
+    inside = False
+    for line in lines:
+        words = line.split()
+        if line.startswith("NONDEFAULTRULES"):
+            inside = True
+        elif line.startswith("END NONDEFAULTRULES"):
+            break
+        elif inside and words[:1] == ["-"]:
+            current = rules.setdefault(words[1], {})
+        elif inside and words[:2] == ["+", "LAYER"] and "SPACING" in words:
+            current[words[2]] = int(words[words.index("SPACING") + 1])
+    return rules
 
 
 def rule_widths(lines):
@@ -132,6 +149,44 @@ def cell_boxes(lines, names, sizes):
     return boxes
 
 
+class ShapeIndex:
+    """other nets' wiring, the supply wiring and the macros on one layer, for the room beside a wire"""
+
+    def __init__(self, bucket=20000):
+        self.bucket = bucket
+        self.cells = {}
+
+    def add(self, layer, box, net, grows=False):
+        for i in range(box[0] // self.bucket, box[2] // self.bucket + 1):
+            for j in range(box[1] // self.bucket, box[3] // self.bucket + 1):
+                self.cells.setdefault((layer, i, j), []).append((box, net, grows))
+
+    def growth(self, layer, box, net, margin, spacing):
+        """How far the box may grow, up to margin, and keep spacing from every shape apart from it. Where that
+        shape may grow too, each takes half the room."""
+        growth = margin
+        limit = margin * 2 + spacing
+        grown = (box[0] - limit, box[1] - limit, box[2] + limit, box[3] + limit)
+        seen = set()
+        for i in range(grown[0] // self.bucket, grown[2] // self.bucket + 1):
+            for j in range(grown[1] // self.bucket, grown[3] // self.bucket + 1):
+                for other, owner, grows in self.cells.get((layer, i, j), ()):
+                    if id(other) in seen:
+                        continue
+                    seen.add(id(other))
+                    gap = max(other[0] - box[2], box[0] - other[2], other[1] - box[3], box[1] - other[3], 0)
+                    # the net's own shapes count only where they stand apart from this one
+                    if owner == net and gap == 0:
+                        continue
+                    room = gap - spacing
+                    growth = min(growth, room // 2 if grows else room)
+        return max(growth, 0)
+
+
+VIA_LAYERS = {"L1M1": ("li1", "met1"), "M1M2": ("met1", "met2"), "M2M3": ("met2", "met3"), "M3M4": ("met3", "met4")}
+VIA_HALF = 200
+
+
 class BoxIndex:
     def __init__(self, boxes, bucket=10000):
         self.bucket = bucket
@@ -157,10 +212,31 @@ def tokens(text):
     return re.findall(r"\(|\)|;|[^\s()]+", text)
 
 
+def replace_sections(lines, sections, bodies):
+    """the DEF with each named section's entries replaced and its count renewed"""
+    output = []
+    position = 0
+    for name, (first, last) in sorted(sections.items(), key=lambda item: item[1][0]):
+        if name not in bodies:
+            continue
+        count, body = bodies[name]
+        output.extend(lines[position:first])
+        output.append(f"{name} {count} ;")
+        output.extend(body)
+        position = last
+    output.extend(lines[position:])
+    return output
+
+
 class Converter:
-    def __init__(self, widths, rules):
+    def __init__(self, widths, rules, spacings=None, rule_spacings=None):
         self.widths = widths
         self.rules = rules
+        self.spacings = spacings or {}
+        self.rule_spacings = rule_spacings or {}
+        self.widened = 0
+        self.index = None
+        self.trunks = set()
 
     def special(self, name, text):
         """the special net of the same name, connections and shapes"""
@@ -188,7 +264,6 @@ class Converter:
                 position = self.wiring(name, words, position + 2, wiring)
             else:
                 raise SystemExit(f"held_wires: net {name}: option {keyword} is not read")
-        self.rule = rule
         paths = []
         rects = []
         for segment in wiring:
@@ -232,6 +307,48 @@ class Converter:
                 return position
             position += 1
 
+    def shapes(self, text, layers):
+        """boxes of the wires and vias of a net's regular wiring on the given layers"""
+        words = tokens(" ".join(text))
+        if "ROUTED" not in words:
+            return []
+        position = words.index("ROUTED") + 1
+        wiring = []
+        rule = None
+        if "NONDEFAULTRULE" in words:
+            rule = words[words.index("NONDEFAULTRULE") + 1]
+        while position < len(words) and words[position] != ";":
+            if words[position] == "+" and words[position + 1] == "ROUTED":
+                position += 2
+            elif words[position] == "+":
+                position += 3
+            else:
+                position = self.wiring("", words, position, wiring)
+        boxes = []
+        for layer, taper, elements in wiring:
+            width = self.widths[layer]
+            if rule and not taper:
+                width = self.rules[rule].get(layer, width)
+            half = width // 2
+            previous = None
+            for kind, value in elements:
+                if kind == "point":
+                    x = previous[0] if value[0] == "*" else int(value[0])
+                    y = previous[1] if value[1] == "*" else int(value[1])
+                    if previous is not None and layer in layers:
+                        boxes.append((layer, (min(previous[0], x) - half, min(previous[1], y) - half,
+                                              max(previous[0], x) + half, max(previous[1], y) + half)))
+                    previous = (x, y)
+                elif kind == "via":
+                    for via_layer in VIA_LAYERS.get(value[:4], ()):
+                        if via_layer in layers:
+                            x, y = previous
+                            boxes.append((via_layer, (x - VIA_HALF, y - VIA_HALF, x + VIA_HALF, y + VIA_HALF)))
+                elif layer in layers:
+                    x, y = previous
+                    boxes.append((layer, (x + value[0], y + value[1], x + value[2], y + value[3])))
+        return boxes
+
     def low_boxes(self, text):
         """boxes of the wires, vias and patches on the layers of the cells' pins"""
         words = tokens(" ".join(text))
@@ -268,8 +385,13 @@ class Converter:
     def segment(self, name, segment, rule, paths, rects):
         layer, taper, elements = segment
         width = self.widths[layer]
+        margin = 0
         if rule and not taper:
             width = self.rules[rule].get(layer, width)
+        # The router keeps only the layer's own spacing from fixed wiring, so a trunk wire under a rule with
+        # wider spacing is held that much wider on each side, as far as the start routing left room.
+        if rule and not taper and name in self.trunks:
+            margin = self.rule_spacings.get(rule, {}).get(layer, 0) - self.spacings.get(layer, 0)
         extension = width // 2
         if width % 2:
             raise SystemExit(f"held_wires: net {name}: odd width {width} on {layer}")
@@ -281,7 +403,14 @@ class Converter:
                 x = previous[0] if value[0] == "*" else int(value[0])
                 y = previous[1] if value[1] == "*" else int(value[1])
                 if previous is not None:
-                    paths.append(f"{layer} {width} ( {previous[0]} {previous[1]} {extension} ) ( {x} {y} {extension} )")
+                    grow = 0
+                    if margin > 0:
+                        box = (min(previous[0], x) - extension, min(previous[1], y) - extension,
+                               max(previous[0], x) + extension, max(previous[1], y) + extension)
+                        grow = self.index.growth(layer, box, name, margin, self.spacings[layer]) // GRID * GRID
+                        self.widened += grow > 0
+                    paths.append(f"{layer} {width + 2 * grow} ( {previous[0]} {previous[1]} {extension + grow} )"
+                                 f" ( {x} {y} {extension + grow} )")
                 previous = (x, y)
             elif kind == "via":
                 paths.append(f"{layer} 0 ( {previous[0]} {previous[1]} ) {value}")
@@ -299,9 +428,12 @@ class Converter:
 
 
 def hold(arguments):
+    """Every net that is not to be routed moves to SPECIALNETS with the same shapes, which the router takes as
+    fixed, so that it neither moves nor reroutes them."""
     lines, sections = read_sections(arguments.def_file)
     route = set(Path(arguments.route).read_text().split())
-    converter = Converter(layer_widths(arguments.tech_lef), rule_widths(lines))
+    converter = Converter(layer_widths(arguments.tech_lef), rule_widths(lines), layer_spacings(arguments.tech_lef),
+                          rule_spacings(lines))
     special_first, special_last = sections["SPECIALNETS"]
     nets_first, nets_last = sections["NETS"]
     nets = entries(lines, nets_first, nets_last)
@@ -324,6 +456,47 @@ def hold(arguments):
         if clocks:
             raise SystemExit(f"held_wires: new cells lie under the wiring of {len(clocks)} clock nets, first {clocks[0]}")
         print(f"held_wires: {len(freed)} nets over new cells freed")
+    # Room beside the wires whose rule asks for more than the layer's spacing, on the clock tree's nets above
+    # the leaves. Held so on the leaves as well, the wiring left the change in the register table unroutable.
+    rule_layers = {layer for rule in converter.rule_spacings.values() for layer in rule}
+    masters = {}
+    inside = False
+    for line in lines:
+        if line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside and line.startswith("    - "):
+            masters[line.split()[1]] = line.split()[2]
+    converter.trunks = set()
+    for name, text in nets:
+        words = tokens(" ".join(text))
+        words = words[:words.index("+")] if "+" in words else words
+        cells = [words[index + 1] for index, word in enumerate(words) if word == "(" and words[index + 1] != "PIN"]
+        if cells and all(re.search(r"__(clkbuf|clkinv|s?dlclkp)", masters.get(cell, "")) for cell in cells):
+            converter.trunks.add(name)
+    print(f"held_wires: {len(converter.trunks)} clock nets above the leaves")
+    converter.index = ShapeIndex()
+    for name, text in nets:
+        grows = name not in route and "NONDEFAULTRULE" in " ".join(text).split()
+        for layer, box in converter.shapes(text, rule_layers):
+            converter.index.add(layer, box, name, grows)
+    for line in lines[special_first + 1:special_last]:
+        match = re.search(r"(?:ROUTED|NEW) (\w+) (\d+) (?:\+ SHAPE \w+ )?\( (\d+) (\d+) \) \( (\*|\d+) (\*|\d+) \)", line)
+        if match and match.group(1) in rule_layers:
+            x1, y1 = int(match.group(3)), int(match.group(4))
+            x2 = x1 if match.group(5) == "*" else int(match.group(5))
+            y2 = y1 if match.group(6) == "*" else int(match.group(6))
+            half = int(match.group(2)) // 2
+            converter.index.add(match.group(1), (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half,
+                                                 max(y1, y2) + half), "supply")
+    macro_sizes = cell_sizes(arguments.macro_lef) if arguments.macro_lef else {}
+    macros = [line.split()[1] for line in lines if line.startswith("    - ") and len(line.split()) > 2
+              and line.split()[2] in macro_sizes]
+    for box in cell_boxes(lines, set(macros), macro_sizes):
+        for layer in rule_layers:
+            converter.index.add(layer, box, None)
+
     kept = []
     held = []
     shapes = 0
@@ -334,53 +507,52 @@ def hold(arguments):
             special, count = converter.special(name, text)
             held.extend(special)
             shapes += count
-    specials = len(entries(lines, special_first, special_last)) + len(nets) - len(route)
-    output = lines[:special_first]
-    output.append(f"SPECIALNETS {specials} ;")
-    output.extend(lines[special_first + 1:special_last])
-    output.extend(held)
-    output.extend(lines[special_last:nets_first])
-    output.append(f"NETS {len(route)} ;")
-    output.extend(kept)
-    output.extend(lines[nets_last:])
+    supplies = lines[special_first + 1:special_last]
+    output = replace_sections(lines, sections, {
+        "SPECIALNETS": (len(entries(lines, special_first, special_last)) + len(nets) - len(route), supplies + held),
+        "NETS": (len(route), kept),
+    })
     Path(arguments.output).write_text("\n".join(output) + "\n")
-    print(f"held_wires: {len(nets) - len(route)} nets held with {shapes} shapes, {len(route)} nets to route")
+    print(f"held_wires: {len(nets) - len(route)} nets held with {shapes} shapes, {len(route)} nets to route,"
+          f" {converter.widened} wires widened for the spacing of their non-default rule")
 
 
 def splice(arguments):
-    held_lines, held_sections = read_sections(arguments.placed)
+    """the placed DEF with the routed nets and the cells that routing added"""
+    placed_lines, placed_sections = read_sections(arguments.placed)
     routed_lines, routed_sections = read_sections(arguments.routed)
-    original = entries(held_lines, *held_sections["NETS"])
+    for name in ("COMPONENTS", "NETS"):
+        if name not in placed_sections or name not in routed_sections:
+            raise SystemExit(f"held_wires: both DEFs need a {name} section")
+    original = entries(placed_lines, *placed_sections["NETS"])
     routed = dict(entries(routed_lines, *routed_sections["NETS"]))
     original_names = {name for name, _ in original}
+    unknown = sorted(set(routed) - original_names)
+    if unknown:
+        raise SystemExit(f"held_wires: routed net {unknown[0]} is not in {arguments.placed}")
     nets = []
-    taken = 0
     for name, text in original:
-        if name in routed:
-            nets.extend(routed.pop(name))
-            taken += 1
-        else:
-            nets.extend(text)
-    for name in list(routed):
-        if name in original_names:
-            continue
-        raise SystemExit(f"held_wires: routed net {name} is not in {arguments.placed}")
-    special_first, special_last = routed_sections["SPECIALNETS"]
-    held_special_first, held_special_last = held_sections["SPECIALNETS"]
-    nets_first, nets_last = routed_sections["NETS"]
-    supplies = entries(held_lines, held_special_first, held_special_last)
-    output = routed_lines[:special_first]
-    output.append(f"SPECIALNETS {len(supplies)} ;")
-    output.extend(held_lines[held_special_first + 1:held_special_last])
-    output.extend(routed_lines[special_last:nets_first])
-    output.append(f"NETS {len(original)} ;")
-    output.extend(nets)
-    output.extend(routed_lines[nets_last:])
+        nets.extend(routed.get(name, text))
+
+    # cells as placed, with the antenna diodes that routing added
+    placed_cells = entries(placed_lines, *placed_sections["COMPONENTS"])
+    placed_names = {name for name, _ in placed_cells}
+    cells = [line for _, text in placed_cells for line in text]
+    added = 0
+    for name, text in entries(routed_lines, *routed_sections["COMPONENTS"]):
+        if name not in placed_names:
+            cells.extend(line.replace("+ LOCKED", "+ PLACED").replace("+ FIXED", "+ PLACED") for line in text)
+            added += 1
+    output = replace_sections(placed_lines, placed_sections, {
+        "COMPONENTS": (len(placed_cells) + added, cells),
+        "NETS": (len(original), nets),
+    })
     Path(arguments.output).write_text("\n".join(output) + "\n")
-    print(f"held_wires: {taken} routed nets spliced among {len(original)}")
+    print(f"held_wires: {len(routed)} routed nets spliced among {len(original)}, {added} cells added by routing")
 
 
 def compare(arguments):
+    """Every net of the start DEF that was neither routed nor removed must keep its connections and wiring."""
     start_lines, start_sections = read_sections(arguments.start)
     changed_lines, changed_sections = read_sections(arguments.changed)
     route = set(Path(arguments.route).read_text().split())
@@ -409,6 +581,7 @@ def compare(arguments):
 
 
 def keepout(arguments):
+    """the clock nets' wiring on the pin layers, where a new cell's pins could be reached only by moving it"""
     lines, sections = read_sections(arguments.def_file)
     converter = Converter(layer_widths(arguments.tech_lef), rule_widths(lines))
     boxes = []
@@ -434,6 +607,7 @@ def main():
     hold_parser.add_argument("--free-cells", help="cells whose pins the router must reach")
     hold_parser.add_argument("--cell-lef")
     hold_parser.add_argument("--freed", help="file for the nets freed over those cells")
+    hold_parser.add_argument("--macro-lef", help="macros, which wires under a rule keep their spacing from")
     splice_parser = commands.add_parser("splice")
     splice_parser.add_argument("placed")
     splice_parser.add_argument("routed")
