@@ -28,7 +28,8 @@ $(ECO_DIR)/eco/$(DESIGN).odb: $(ECO_DIR)/eco/inputs.sha256
 	  $(LAYOUT) -log $(@D)/eco.log flow/lib/functional_eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
 	sed -n 's/^added //p' $(@D)/change_placed.txt | tail -n +2 > $(@D)/new_cells.txt
 	python3 flow/lib/held_wires.py hold $(@D)/placed.def $(@D)/route_nets.txt $(TECH_LEF) $(@D)/held.def \
-	  --free-cells $(@D)/new_cells.txt --cell-lef $(TECH_DIR)/sky130_fd_sc_hd.lef --freed $(@D)/freed_nets.txt
+	  --free-cells $(@D)/new_cells.txt --cell-lef $(TECH_DIR)/sky130_fd_sc_hd.lef --freed $(@D)/freed_nets.txt \
+	  --macro-lef $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 	HELD_DEF=$(@D)/held.def TECH_DIR=$(TECH_DIR) STAGE_DIR=$(@D) \
 	  $(LAYOUT) -log $(@D)/route.log flow/lib/eco_route.tcl > /dev/null || { tail -20 $(@D)/route.log; exit 1; }
 	python3 flow/lib/held_wires.py splice $(@D)/placed.def $(@D)/routed.def $(@D)/spliced.def
