@@ -14,7 +14,9 @@ read_liberty $tech_dir/$tech_sram_lib
 read_def $::env(ROUTED_DEF)
 set block [ord::get_db_block]
 
-# fill
+# fill, and the supplies of the cells that the DEF does not connect
+add_global_connection -net $supply_power -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+add_global_connection -net $supply_ground -pin_pattern {^(VGND|VNB|vssd1)$} -ground
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -389,8 +389,9 @@ proc new_cells {} {
   }
 }
 
+set eco_design_margin 20
 proc repair_new_paths {estimate margin} {
-  global block changed_nets start_masters hold_margin tech_hold_cells
+  global block changed_nets start_masters hold_margin tech_hold_cells eco_design_margin
   set held_nets {}
   foreach net [$block getNets] {
     if {![dict exists $changed_nets [$net getName]] || [$net getSigType] eq "CLOCK"} {
@@ -416,8 +417,9 @@ proc repair_new_paths {estimate margin} {
     }
   }
   estimate_parasitics $estimate
+  # The change routes round held wiring and runs longer than its global routes, so slew and load keep a margin.
   with_test_ports_free {
-    repair_design
+    repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
   }
   repair_timing -setup -setup_margin $margin
   set hold_cells [cell_list $tech_hold_cells]

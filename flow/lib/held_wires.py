@@ -185,6 +185,7 @@ class ShapeIndex:
 
 VIA_LAYERS = {"L1M1": ("li1", "met1"), "M1M2": ("met1", "met2"), "M2M3": ("met2", "met3"), "M3M4": ("met3", "met4")}
 VIA_HALF = 200
+WIDEN_PIECE = 5000
 
 
 class BoxIndex:
@@ -382,6 +383,30 @@ class Converter:
                     boxes.append((x + value[0], y + value[1], x + value[2], y + value[3]))
         return boxes
 
+    def widen(self, name, layer, start, end, width, margin, paths):
+        """The wire's widening, in pieces along it, each as wide as the room beside that piece allows, so that
+        one shape close by narrows only the piece beside it."""
+        axis = 0 if start[1] == end[1] else 1
+        low, high = sorted((start[axis], end[axis]))
+        half = width // 2
+        low -= half
+        high += half
+        position = low
+        while position < high:
+            stop = min(position + WIDEN_PIECE, high)
+            if axis == 0:
+                box = (position, start[1] - half, stop, start[1] + half)
+            else:
+                box = (start[0] - half, position, start[0] + half, stop)
+            grow = self.index.growth(layer, box, name, margin, self.spacings[layer]) // GRID * GRID
+            if grow > 0:
+                self.widened += 1
+                if axis == 0:
+                    paths.append(f"{layer} {width + 2 * grow} ( {position} {start[1]} 0 ) ( {stop} {start[1]} 0 )")
+                else:
+                    paths.append(f"{layer} {width + 2 * grow} ( {start[0]} {position} 0 ) ( {start[0]} {stop} 0 )")
+            position = stop
+
     def segment(self, name, segment, rule, paths, rects):
         layer, taper, elements = segment
         width = self.widths[layer]
@@ -403,14 +428,9 @@ class Converter:
                 x = previous[0] if value[0] == "*" else int(value[0])
                 y = previous[1] if value[1] == "*" else int(value[1])
                 if previous is not None:
-                    grow = 0
+                    paths.append(f"{layer} {width} ( {previous[0]} {previous[1]} {extension} ) ( {x} {y} {extension} )")
                     if margin > 0:
-                        box = (min(previous[0], x) - extension, min(previous[1], y) - extension,
-                               max(previous[0], x) + extension, max(previous[1], y) + extension)
-                        grow = self.index.growth(layer, box, name, margin, self.spacings[layer]) // GRID * GRID
-                        self.widened += grow > 0
-                    paths.append(f"{layer} {width + 2 * grow} ( {previous[0]} {previous[1]} {extension + grow} )"
-                                 f" ( {x} {y} {extension + grow} )")
+                        self.widen(name, layer, previous, (x, y), width, margin, paths)
                 previous = (x, y)
             elif kind == "via":
                 paths.append(f"{layer} 0 ( {previous[0]} {previous[1]} ) {value}")
@@ -514,7 +534,7 @@ def hold(arguments):
     })
     Path(arguments.output).write_text("\n".join(output) + "\n")
     print(f"held_wires: {len(nets) - len(route)} nets held with {shapes} shapes, {len(route)} nets to route,"
-          f" {converter.widened} wires widened for the spacing of their non-default rule")
+          f" {converter.widened} pieces of wire widened for the spacing of their non-default rule")
 
 
 def splice(arguments):
