@@ -87,8 +87,7 @@ detailed_route -output_drc $stage_dir/drc.rpt \
   -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
 set violations [routed_antennas]
 for {set round 0} {$round < $antenna_rounds && $violations > 0} {incr round} {
-  # diodes alone, since a repeater or load gate after timing repair can break a slew limit
-  repair_antennas $antenna_master -ratio_margin $antenna_ratio_margin -diode_only
+  repair_antennas $antenna_master -ratio_margin $antenna_ratio_margin
   detailed_route -output_drc $stage_dir/drc.rpt \
     -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
   set violations [routed_antennas]

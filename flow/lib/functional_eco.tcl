@@ -278,11 +278,15 @@ foreach inst $new_insts {
   }
 }
 
-# New cells keep off the clock tree's wiring on li1 and met1, where the router could reach their pins only by
-# moving the tree's wires.
-source $::env(CLOCK_KEEPOUT)
-set keepouts [lmap box $clock_keepout {odb::dbBlockage_create $block {*}$box}]
-puts "functional eco: [llength $keepouts] keep-outs over the clock wiring"
+# With the other nets held while the change routes, new cells keep off the clock tree's wiring on li1 and
+# met1, where the router could reach their pins only by moving the tree's wires.
+set held_routing [expr {[info exists ::env(CLOCK_KEEPOUT)]}]
+set keepouts {}
+if {$held_routing} {
+  source $::env(CLOCK_KEEPOUT)
+  set keepouts [lmap box $clock_keepout {odb::dbBlockage_create $block {*}$box}]
+  puts "functional eco: [llength $keepouts] keep-outs over the clock wiring"
+}
 
 # Legalise the new cells beside their loads, every start cell held. A cell that lands far from its
 # first place is named, since its wires then cost time.
@@ -389,9 +393,8 @@ proc new_cells {} {
   }
 }
 
-set eco_design_margin 20
 proc repair_new_paths {estimate margin} {
-  global block changed_nets start_masters hold_margin tech_hold_cells eco_design_margin
+  global block changed_nets start_masters hold_margin tech_hold_cells
   set held_nets {}
   foreach net [$block getNets] {
     if {![dict exists $changed_nets [$net getName]] || [$net getSigType] eq "CLOCK"} {
@@ -417,9 +420,8 @@ proc repair_new_paths {estimate margin} {
     }
   }
   estimate_parasitics $estimate
-  # The change routes round held wiring and runs longer than its global routes, so slew and load keep a margin.
   with_test_ports_free {
-    repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+    repair_design
   }
   repair_timing -setup -setup_margin $margin
   set hold_cells [cell_list $tech_hold_cells]
@@ -489,21 +491,51 @@ report_checks -path_delay min -corner fast -through [get_pins -of_objects $new_s
 report_checks -path_delay max -corner slow -format end -group_path_count 5
 report_checks -path_delay min -corner fast -format end -group_path_count 5
 
-# Detailed routing and antenna repair run in sessions of their own, on a DEF in which every other net is
-# held as special wiring, since the router otherwise moves neighbouring wires, clock nets included, to make
-# way for the changed nets. The placed DEF keeps the start wiring of every unchanged net.
-foreach blockage $keepouts {
-  odb::dbBlockage_destroy $blockage
-}
-write_def $stage_dir/placed.def
-set stream [open $stage_dir/route_nets.txt w]
-puts $stream [join [lsort [dict keys $changed_nets]] \n]
-close $stream
-set stream [open $stage_dir/removed_nets.txt w]
-puts $stream [join [lsort $removed_nets] \n]
-close $stream
+if {$held_routing} {
+  # Detailed routing and antenna repair run in sessions of their own, on a DEF in which every other net is
+  # held as special wiring, since the router otherwise moves neighbouring wires, clock nets included, to make
+  # way for the changed nets. The placed DEF keeps the start wiring of every unchanged net.
+  foreach blockage $keepouts {
+    odb::dbBlockage_destroy $blockage
+  }
+  write_def $stage_dir/placed.def
+  set stream [open $stage_dir/route_nets.txt w]
+  puts $stream [join [lsort [dict keys $changed_nets]] \n]
+  close $stream
+  set stream [open $stage_dir/removed_nets.txt w]
+  puts $stream [join [lsort $removed_nets] \n]
+  close $stream
+  set change_file $stage_dir/change_placed.txt
+} else {
+  # The router moves neighbouring wires to make way for the changed nets, and dont_touch does not keep them in
+  # place. Start cells stay put while antenna repair places its diodes.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set antennas [route_details $antenna_rounds]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  report_moved_start_cells routing
+  filler_placement $fill_cells
+  global_connect
+  check_placement
 
-set stream [open $stage_dir/change_placed.txt w]
+  set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+  if {$antennas > 0} {
+    error "functional eco: $antennas nets break an antenna rule, see $stage_dir/antenna.rpt"
+  }
+  write_db $stage_dir/$design.odb
+  write_def $stage_dir/$design.def
+  write_verilog -remove_cells $fill_cells $stage_dir/$design.v
+  set change_file $stage_dir/change.txt
+}
+
+set stream [open $change_file w]
 puts $stream "added [llength [new_cells]]"
 puts $stream "swept [llength $swept]"
 puts $stream "nets [dict size $changed_nets]"
@@ -517,4 +549,4 @@ foreach name [lmap inst [new_cells] {$inst getName}] {
   puts $stream "added $name"
 }
 close $stream
-puts "functional eco: [expr {[clock seconds] - $start_time}] s from the start database to the placed change"
+puts "functional eco: [expr {[clock seconds] - $start_time}] s from the start database to the [expr {$held_routing ? {placed} : {routed}}] change"
