@@ -9,18 +9,22 @@ $(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DIR)/synth/inputs.sha256
 	@$(REPORT_TIME)
 
 # the change on release 1.3's routed database
-# The change is placed and repaired in one session, off the clock tree's wiring on the pin layers. A second
-# session routes it on a DEF in which every other net is held as special wiring, but for the signal nets that
-# cross new cells on the pin layers, and a third fills it. The stage fails if any other net differs from the
-# start DEF.
+# By default the change is placed, repaired and routed in one session, as in release 1.4, and the router may
+# move the wires of neighbouring nets. With ECO_ROUTE = held it is placed and repaired off the clock tree's
+# wiring on the pin layers, routed in a second session on a DEF in which every other net is held as special
+# wiring but for the signal nets that cross new cells on the pin layers, and filled in a third. That stage fails
+# if any other net differs from the start DEF.
+ECO_ROUTE ?= free
 FUNCTIONAL_ECO_SCRIPTS := flow/settings/common.tcl flow/settings/scan.tcl flow/settings/clock.tcl flow/settings/repair.tcl \
   flow/settings/route.tcl flow/settings/eco.tcl flow/lib/corners.tcl flow/lib/hooks.tcl $(LAYOUT_HOOKS) \
-  flow/lib/functional_eco.tcl flow/lib/held_wires.py flow/lib/eco_route.tcl flow/lib/eco_finish.tcl
+  flow/lib/functional_eco.tcl $(if $(filter held,$(ECO_ROUTE)),flow/lib/held_wires.py flow/lib/eco_route.tcl \
+  flow/lib/eco_finish.tcl $(ECO_DIR)/clock_keepout.tcl)
 
 $(ECO_DIR)/eco/inputs.sha256: FORCE $(ECO_DIR)/start.ok $(RESULTS)/eco/$(DESIGN).odb $(ECO_DIR)/cones.tcl \
-  $(ECO_DIR)/clock_keepout.tcl $(SDC) $(TECH_FILES) $(FUNCTIONAL_ECO_SCRIPTS)
-	$(call hash_inputs,$(LAYPNR) --version,$(TECH_SETUP))
+  $(SDC) $(TECH_FILES) $(FUNCTIONAL_ECO_SCRIPTS)
+	$(call hash_inputs,$(LAYPNR) --version; echo routing $(ECO_ROUTE),$(TECH_SETUP))
 
+ifeq ($(ECO_ROUTE),held)
 $(ECO_DIR)/eco/$(DESIGN).odb: $(ECO_DIR)/eco/inputs.sha256
 	@date +%s > $(@D)/start.time
 	CLOCK_KEEPOUT=$(ECO_DIR)/clock_keepout.tcl START_DB=$(RESULTS)/eco/$(DESIGN).odb CONES=$(ECO_DIR)/cones.tcl \
@@ -39,3 +43,9 @@ $(ECO_DIR)/eco/$(DESIGN).odb: $(ECO_DIR)/eco/inputs.sha256
 	python3 flow/lib/held_wires.py compare $(RESULTS)/eco/$(DESIGN).def $(@D)/$(DESIGN).def $(@D)/rerouted_nets.txt \
 	  $(@D)/removed_nets.txt
 	@echo "$(@D): $$(( $$(date +%s) - $$(cat $(@D)/start.time) )) s"
+else
+$(ECO_DIR)/eco/$(DESIGN).odb: $(ECO_DIR)/eco/inputs.sha256
+	START_DB=$(RESULTS)/eco/$(DESIGN).odb CONES=$(ECO_DIR)/cones.tcl SDC=$(SDC) TECH_DIR=$(TECH_DIR) STAGE_DIR=$(@D) \
+	  $(LAYOUT) -log $(@D)/eco.log flow/lib/functional_eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
+	@$(REPORT_TIME)
+endif
