@@ -297,11 +297,11 @@ release-1.4 are those of the release record.
      - moderate
      - Holding under dont_touch did not keep the wires in place in development trials. Release 1.4's first
        routing let the router move neighbours freely, the clock tree's among them, and the bound counted them.
-       The ECO stage now holds every other net as fixed wiring. New cells keep off the tree's li1 and met1
-       wiring, and the signal nets that cross new cells there are freed and counted among the rerouted nets.
-       A new cell under held clock wiring stops the stage.
-     - Sign-off run release-1.4 (drc, frozen nets_rerouted); the ECO stage's comparison of the unchanged nets
-       with the start DEF
+       Held routing (``ECO_ROUTE = held``, not the default) holds every other net as fixed wiring. New cells
+       keep off the tree's li1 and met1 wiring, and the signal nets that cross new cells there are freed and
+       counted among the rerouted nets. A new cell under held clock wiring stops the stage.
+     - Sign-off run release-1.4 (drc, frozen nets_rerouted); for held routing, the ECO stage's comparison of
+       the unchanged nets with the start DEF (record held-wires-1)
    * - E4
      - A missing changed register whose cone holds no new register (``read_data_q[12]``, REVISION) is not found
        by the script. ``read_data_q[15:13]`` did not change, and listing them copied three unchanged cones.

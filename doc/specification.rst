@@ -684,28 +684,37 @@ The method below serves every block of the scanner that follows this flow.
 #. Design-rule, setup and hold repair run with every start cell and every net outside the change held
    (dont_touch), clock nets included, once on placement estimates and once on global routes with the routing
    stage's setup margin of 0.25 ns.
-#. Only the new nets and the nets whose pins changed lose their wires. Left to itself, the detailed router
-   moves the wires of neighbouring nets to make way, clock nets among them, and dont_touch does not stop it. The
-   change is therefore routed in a session of its own on a DEF in which every other net is special wiring of
-   the same shapes, which the router takes as fixed (``flow/lib/held_wires.py``, ``flow/lib/eco_route.tcl``).
-   Three measures make that routable without moving the tree:
+#. Only the new nets and the nets whose pins changed lose their wires and are routed again, with antenna
+   repair on the new wires. The detailed router also moves wires of neighbouring nets to make way, clock nets
+   among them, and holding them under dont_touch does not keep them in place, so those nets count as rerouted
+   too. Fill is placed again, and the GDS, picture and hand-off views are written from the changed database.
+   Release 1.4 was routed so.
 
-   - During legalization the new cells keep off the clock tree's wiring on li1 and met1, where their pins lie,
-     by a placement blockage over each of its wires and vias there, taken from the start DEF.
-   - The signal nets whose li1 or met1 wiring crosses a new cell are routed again with the change, since the
-     router could not reach the pins below them.
-   - A wire of the tree above the leaves is held wider by the spacing of its non-default rule over the layer's
-     own (0.76 um on met3, 1.24 um on met4), as far as the start routing left room, because the router keeps only
-     the layer's spacing from fixed wiring. Held at their real width, the trunks gained up to 35% of capacitance
-     from new neighbours, and the core clock's port skew rose to 0.57 ns.
+Held routing (``make ECO_ROUTE=held``) keeps the wiring of every other net instead. The change is routed in a
+session of its own on a DEF in which every other net is special wiring of the same shapes, which the router
+takes as fixed (``flow/lib/held_wires.py``, ``flow/lib/eco_route.tcl``). Three measures make that routable
+without moving the tree:
 
-   The global router's layer adjustments are 0 in that session, since the held wiring already takes its tracks.
-   Antenna repair places its diodes with every other cell locked. The routed nets are spliced back among the
-   start wiring, fill is placed again, and the stage compares every other net with the start DEF and stops if
-   one differs. The GDS, picture and hand-off views are written from the changed database.
+- During legalization the new cells keep off the clock tree's wiring on li1 and met1, where their pins lie, by
+  a placement blockage over each of its wires and vias there, taken from the start DEF.
+- The signal nets whose li1 or met1 wiring crosses a new cell are routed again with the change, since the
+  router could not reach the pins below them.
+- A wire of the tree above the leaves is held wider by the spacing of its non-default rule over the layer's own
+  (0.76 um on met3, 1.24 um on met4), in pieces of 5 um, each as far as the start routing left room beside it,
+  because the router keeps only the layer's spacing from fixed wiring. Held at their real width, the trunks
+  gained up to 35% of capacitance from new neighbours, and the core clock's port skew rose to 0.57 ns (run
+  held-wires-1).
 
-Untouched are the place and size of every start cell, the clock tree's cells, places and wires, the power grid,
-the pins and the outline. The leaves that take the new flops gain sinks and are routed again, so their other
+The global router's layer adjustments are 0 in that session, since the held wiring already takes its tracks.
+The routed nets are spliced back among the start wiring, fill is placed in a third session, and the stage
+compares every other net with the start DEF and stops if one differs. In its development runs the change
+routed round the held wiring came out longer than its global routes, and three of its pins exceeded the slew
+limit at ss (0.804 ns against 0.75 ns), while every other check of layout and timing that was run passed. A
+margin on repair and antenna repair by diodes alone each made it worse (record held-wires-1), so held routing
+is not the default until a repair on the routed change closes those pins.
+
+Untouched are the place and size of every start cell, the clock tree's cells and places (and with held routing
+its wires), the power grid, the pins and the outline. The leaves that take the new flops gain sinks and are routed again, so their other
 sinks' clock arrivals move a little. Sign-off times them with the rest, and the clock report gives the tree's
 figures after the change. Fill cells are placed anew, and the ``[frozen]`` comparison leaves them out.
 
@@ -790,7 +799,7 @@ from the cone figures above.
      - about 950 new nets, 162 cone inputs, 27 cut data nets, the inputs of the swept cells, 3 nets for each new
        flop and 2 scan nets, about 1,200 in all, and the neighbouring nets that the router moves. Development
        trials of the script moved 1,600 to 2,900 of those, so the bound allows 2,800 beside the change's own.
-       With the other nets held, only the signal nets over new cells are routed beside them
+       With held routing, only the signal nets over new cells are routed beside them
 
 Status
 ------

@@ -274,3 +274,25 @@ written by sign-off's record option.
      - 0
      - 0.471
      - release-1.4
+   * - held-wires-1, whole-wire trial
+     - ``536de5d`` without its repair margin and diode-only repair
+     - sign-off of ``compounder_background`` on held routing with trunks widened whole, SIGNOFF FAIL on grid
+       (fill without supplies), IR drop and port skew (0.511 ns)
+     - +0.887
+     - 0
+     - +0.115
+     - 0 on the tracks
+     - 0
+     - 0.471
+     - held-wires-1
+   * - held-wires-1, trunks in pieces
+     - ``0ea4685`` (held mode)
+     - sign-off ``--only`` layout and timing checks on held routing, electrical failing (3 pins over the slew
+       limit)
+     - +0.734
+     - 0
+     - +0.115
+     - 0 on the tracks
+     - 0
+     - 0.471
+     - held-wires-1
