@@ -709,9 +709,11 @@ The global router's layer adjustments are 0 in that session, since the held wiri
 The routed nets are spliced back among the start wiring, fill is placed in a third session, and the stage
 compares every other net with the start DEF and stops if one differs. In its development runs the change
 routed round the held wiring came out longer than its global routes, and three of its pins exceeded the slew
-limit at ss (0.804 ns against 0.75 ns), while every other check of layout and timing that was run passed. A
-margin on repair and antenna repair by diodes alone each made it worse (record held-wires-1), so held routing
-is not the default until a repair on the routed change closes those pins.
+limit at ss (0.804 ns against 0.75 ns), while every other sign-off check of layout and timing that was run
+passed. A margin on repair and antenna repair by diodes alone each made it worse. The clock report read the
+core tree's spread at 1.269 ns and the crossing offset at ff at 0.101 ns, against 1.203 ns and 0.089 ns with
+the free router, since the trunks widen only where the start routing left room (record held-wires-1). Held
+routing is therefore not the default.
 
 Untouched are the place and size of every start cell, the clock tree's cells and places (and with held routing
 its wires), the power grid, the pins and the outline. The leaves that take the new flops gain sinks and are routed again, so their other

@@ -115,17 +115,31 @@ measures no bench figure, and its other five goals passed.
        0.090, 0.345 pF)
      - 0.214, 0.096, 0.357 pF
      - 0.232, 0.118, 0.368 pF
+   * - clock report: core flops' arrival spread at ss (bound 0.5 ns), latest flop
+     - 1.203 ns, 3.527 ns
+     - 1.269 ns, 3.594 ns (``u_accumulator.acc_wr_data[9]``)
+   * - clock report: crossing offset at ff (bound 0.1 ns)
+     - 0.089 ns
+     - 0.101 ns, **missed**
+   * - clock report: clock network power (bound 10.4 mW)
+     - 10.146 mW
+     - 10.175 mW
 
 Setup falls on the lane 1 divider path through the change's copied last stage, whose nets now run round held
-wiring. The full sign-off run of the whole-wire trial passed DRC and LVS on a spliced layout.
+wiring. The clock report (``make signoff-checks ECO_ROUTE=held SIGNOFF_CHECKS=check-clocks`` on that run's
+extraction and activity) reads the tree worse than release 1.4 does, although its wire is release 1.3's: the
+free router kept the trunks' rule spacing by moving them, while held trunks widen only where the start routing
+left room, and new wires beside them load ``core_clock_branch_31``, the latest flop's branch, by 0.027 pF over
+release 1.3. The crossing offset at ff then misses its bound by 1 ps. The full sign-off run of the whole-wire trial passed DRC and LVS on a spliced layout.
 
 The repair of the change runs on global routes, before detailed routing, and the held wiring makes the detailed
 routes of some changed nets longer than those estimates. A round of repair on the routed change, with
-extraction, new placement of its buffers and held routing again, would close the slew misses. It was not
+extraction, new placement of its buffers and held routing again, would close the slew misses, and the tree's
+load wants the trunks' rule spacing held in full, by freeing the nets that stand within it. Neither was
 written. Held routing is therefore selected by ``make ECO_ROUTE=held``, and the default stays the routing of
 release 1.4. At ``0ea4685`` the default stage gave a DEF whose sha256 equals that of release 1.4's run
 (``05677ab4...3f84``), and the held mode ran through in 239 s with the same 1,373 nets routed.
 
 Not run: a whole sign-off run of the trunks-in-pieces layout (its bench, DRC and LVS), the project's own checks
-(scan shift, four-state reset run, clock report, views, layer capacitance) on any held layout, and a release
-run. The figures above come from sign-off's reports of each run and from the stage's logs.
+but the clock report (scan shift, four-state reset run, views, layer capacitance) on any held layout, and a
+release run. The figures above come from sign-off's reports of each run and from the stage's logs.
