@@ -126,8 +126,9 @@ measures no bench figure, and its other five goals passed.
      - 10.175 mW
 
 Setup falls on the lane 1 divider path through the change's copied last stage, whose nets now run round held
-wiring. The clock report (``make signoff-checks ECO_ROUTE=held SIGNOFF_CHECKS=check-clocks`` on that run's
-extraction and activity) reads the tree worse than release 1.4 does, although its wire is release 1.3's: the
+wiring. The clock report (``make signoff-checks ECO_ROUTE=held SIGNOFF_CHECKS=check-clocks``, on the DEF of the held
+mode's rerun at ``0ea4685`` and the extraction and activity of the trunks-in-pieces run, which routed the same
+1,373 nets with the same code) reads the tree worse than release 1.4 does, although its wire is release 1.3's: the
 free router kept the trunks' rule spacing by moving them, while held trunks widen only where the start routing
 left room, and new wires beside them load ``core_clock_branch_31``, the latest flop's branch, by 0.027 pF over
 release 1.3. The crossing offset at ff then misses its bound by 1 ps. The full sign-off run of the whole-wire trial passed DRC and LVS on a spliced layout.
@@ -143,3 +144,6 @@ release 1.4. At ``0ea4685`` the default stage gave a DEF whose sha256 equals tha
 Not run: a whole sign-off run of the trunks-in-pieces layout (its bench, DRC and LVS), the project's own checks
 but the clock report (scan shift, four-state reset run, views, layer capacitance) on any held layout, and a
 release run. The figures above come from sign-off's reports of each run and from the stage's logs.
+
+CI (``.ci/run``) on a fresh clone of ``1490dd0`` with an empty ``HOME`` passed (``ci: 8 passed, 0 failed``) in
+about nine minutes. It runs neither ECO routing.
