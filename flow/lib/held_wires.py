@@ -162,7 +162,7 @@ class ShapeIndex:
                 self.cells.setdefault((layer, i, j), []).append((box, net, grows))
 
     def growth(self, layer, box, net, margin, spacing):
-        """How far the box may grow, up to margin, and keep spacing from every shape apart from it. Where that
+        """How far the box may grow, up to margin, and keep spacing from every other net's shape. Where that
         shape may grow too, each takes half the room."""
         growth = margin
         limit = margin * 2 + spacing
@@ -174,10 +174,11 @@ class ShapeIndex:
                     if id(other) in seen:
                         continue
                     seen.add(id(other))
-                    gap = max(other[0] - box[2], box[0] - other[2], other[1] - box[3], box[1] - other[3], 0)
-                    # the net's own shapes count only where they stand apart from this one
-                    if owner == net and gap == 0:
+                    # The net's own shapes need no room: in release 1.3's layout a trunk's parallel jogs
+                    # stand 0.38 um apart, and counting them held the ends of its wires narrow.
+                    if owner == net:
                         continue
+                    gap = max(other[0] - box[2], box[0] - other[2], other[1] - box[3], box[1] - other[3], 0)
                     room = gap - spacing
                     growth = min(growth, room // 2 if grows else room)
         return max(growth, 0)
