@@ -18,7 +18,8 @@ ECO_ROUTE ?= free
 FUNCTIONAL_ECO_SCRIPTS := flow/settings/common.tcl flow/settings/scan.tcl flow/settings/clock.tcl flow/settings/repair.tcl \
   flow/settings/route.tcl flow/settings/eco.tcl flow/lib/corners.tcl flow/lib/hooks.tcl $(LAYOUT_HOOKS) \
   flow/lib/functional_eco.tcl $(if $(filter held,$(ECO_ROUTE)),flow/lib/held_wires.py flow/lib/eco_route.tcl \
-  flow/lib/eco_finish.tcl $(ECO_DIR)/clock_keepout.tcl)
+  flow/lib/eco_finish.tcl flow/lib/eco_repair.tcl flow/lib/extraction.tcl flow/lib/extract.tcl \
+  $(ECO_DIR)/clock_keepout.tcl)
 
 $(ECO_DIR)/eco/inputs.sha256: FORCE $(ECO_DIR)/start.ok $(RESULTS)/eco/$(DESIGN).odb $(ECO_DIR)/cones.tcl \
   $(SDC) $(TECH_FILES) $(FUNCTIONAL_ECO_SCRIPTS)
@@ -42,6 +43,27 @@ $(ECO_DIR)/eco/$(DESIGN).odb: $(ECO_DIR)/eco/inputs.sha256
 	cat $(@D)/route_nets.txt $(@D)/freed_nets.txt > $(@D)/rerouted_nets.txt
 	python3 flow/lib/held_wires.py compare $(RESULTS)/eco/$(DESIGN).def $(@D)/$(DESIGN).def $(@D)/rerouted_nets.txt \
 	  $(@D)/removed_nets.txt
+	rm -rf $(@D)/repair
+	CLOCK_KEEPOUT=$(ECO_DIR)/clock_keepout.tcl START_DB=$(@D)/$(DESIGN).odb CHANGE=$(@D)/change.txt SDC=$(SDC) \
+	  TECH_DIR=$(TECH_DIR) STAGE_DIR=$(@D)/repair \
+	  $(LAYOUT) -log $(@D)/repair.log flow/lib/eco_repair.tcl > /dev/null || { tail -20 $(@D)/repair.log; exit 1; }
+	if grep -qx changed $(@D)/repair/repair.txt; then \
+	  python3 flow/lib/held_wires.py hold $(@D)/repair/placed.def $(@D)/repair/route_nets.txt $(TECH_LEF) \
+	    $(@D)/repair/held.def --free-cells $(@D)/repair/new_cells.txt --cell-lef $(TECH_DIR)/sky130_fd_sc_hd.lef \
+	    --freed $(@D)/repair/freed_nets.txt --macro-lef $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	  && HELD_DEF=$(@D)/repair/held.def TECH_DIR=$(TECH_DIR) STAGE_DIR=$(@D)/repair \
+	    $(LAYOUT) -log $(@D)/repair/route.log flow/lib/eco_route.tcl > /dev/null \
+	  && python3 flow/lib/held_wires.py splice $(@D)/repair/placed.def $(@D)/repair/routed.def $(@D)/repair/spliced.def \
+	  && ROUTED_DEF=$(@D)/repair/spliced.def TECH_DIR=$(TECH_DIR) STAGE_DIR=$(@D)/repair \
+	    $(LAYOUT) -log $(@D)/repair/finish.log flow/lib/eco_finish.tcl > /dev/null \
+	  && cp $(@D)/repair/$(DESIGN).odb $(@D)/repair/$(DESIGN).def $(@D)/repair/$(DESIGN).v $(@D)/repair/change.txt $(@D) \
+	  && cat $(@D)/repair/route_nets.txt $(@D)/repair/freed_nets.txt >> $(@D)/rerouted_nets.txt \
+	  && python3 flow/lib/held_wires.py compare $(RESULTS)/eco/$(DESIGN).def $(@D)/$(DESIGN).def \
+	    $(@D)/rerouted_nets.txt $(@D)/removed_nets.txt \
+	  || { tail -20 $(@D)/repair/*.log; exit 1; }; \
+	else \
+	  echo "$(@D): repair after routing: $$(cat $(@D)/repair/repair.txt)"; \
+	fi
 	@echo "$(@D): $$(( $$(date +%s) - $$(cat $(@D)/start.time) )) s"
 else
 $(ECO_DIR)/eco/$(DESIGN).odb: $(ECO_DIR)/eco/inputs.sha256
