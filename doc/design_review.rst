@@ -301,7 +301,8 @@ release-1.4 are those of the release record.
        keep off the tree's li1 and met1 wiring, and the signal nets that cross new cells there are freed and
        counted among the rerouted nets. A new cell under held clock wiring stops the stage.
      - Sign-off run release-1.4 (drc, frozen nets_rerouted); for held routing, the ECO stage's comparison of
-       the unchanged nets with the start DEF (record held-wires-1)
+       the unchanged nets with the start DEF and a whole sign-off run of its layout, all checks passing but
+       the record check (records held-wires-1 and held-wires-2)
    * - E4
      - A missing changed register whose cone holds no new register (``read_data_q[12]``, REVISION) is not found
        by the script. ``read_data_q[15:13]`` did not change, and listing them copied three unchanged cones.

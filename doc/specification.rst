@@ -700,20 +700,27 @@ without moving the tree:
 - The signal nets whose li1 or met1 wiring crosses a new cell are routed again with the change, since the
   router could not reach the pins below them.
 - A wire of the tree above the leaves is held wider by the spacing of its non-default rule over the layer's own
-  (0.76 um on met3, 1.24 um on met4), in pieces of 5 um, each as far as the start routing left room beside it,
-  because the router keeps only the layer's spacing from fixed wiring. Held at their real width, the trunks
-  gained up to 35% of capacitance from new neighbours, and the core clock's port skew rose to 0.57 ns (run
-  held-wires-1).
+  (0.76 um on met3, 1.24 um on met4), in pieces of 5 um, each as far as other nets' wiring, the supplies and
+  the macros leave room beside it, because the router keeps only the layer's spacing from fixed wiring. Held
+  at their real width, the trunks gained up to 35% of capacitance from new neighbours, and the core clock's
+  port skew rose to 0.57 ns (run held-wires-1).
 
 The global router's layer adjustments are 0 in that session, since the held wiring already takes its tracks.
 The routed nets are spliced back among the start wiring, fill is placed in a third session, and the stage
-compares every other net with the start DEF and stops if one differs. In its development runs the change
-routed round the held wiring came out longer than its global routes, and three of its pins exceeded the slew
-limit at ss (0.804 ns against 0.75 ns), while every other sign-off check of layout and timing that was run
-passed. A margin on repair and antenna repair by diodes alone each made it worse. The clock report read the
-core tree's spread at 1.269 ns and the crossing offset at ff at 0.101 ns, against 1.203 ns and 0.089 ns with
-the free router, since the trunks widen only where the start routing left room (record held-wires-1). Held
-routing is therefore not the default.
+compares every other net with the start DEF and stops if one differs. The change routed round the held wiring
+can come out longer than the global routes that its repair used, so a fourth session extracts the routed
+layout, and where a slew, capacitance or fanout limit or a path is missed it repairs the change's own cells
+alone, legalises them off the clock wiring and has their nets routed, spliced, filled and compared once more
+(``flow/lib/eco_repair.tcl``, one round).
+
+In its development run (record held-wires-2) the stage took 500 s, routed 1,373 nets and then 4 more after
+one resize, and kept all 43,992 other nets, the clock tree's but for the three leaves that take the new flops.
+A whole sign-off run of that layout passed every check of design, function, layout and timing, DRC and LVS
+included, and failed only sign-off's record check, since setup (+0.708 ns, on lane 1's copied divider stage)
+lies 0.30 ns below release 1.4's recorded +1.010 ns. The clock report read the core tree's spread at 1.260 ns
+and the crossing offset at ff at 0.097 ns, against 1.203 ns and 0.089 ns with the free router: new wires run
+beside and under held trunks where the free router moved them, ``core_clock_branch_31`` most. Held routing
+is therefore not the default, and would need a release run of its own.
 
 Untouched are the place and size of every start cell, the clock tree's cells and places (and with held routing
 its wires), the power grid, the pins and the outline. The leaves that take the new flops gain sinks and are routed again, so their other

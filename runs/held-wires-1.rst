@@ -147,3 +147,5 @@ release run. The figures above come from sign-off's reports of each run and from
 
 CI (``.ci/run``) on a fresh clone of ``1490dd0`` with an empty ``HOME`` passed (``ci: 8 passed, 0 failed``) in
 about nine minutes. It runs neither ECO routing.
+
+Record held-wires-2 follows these runs with the trunks' widening corrected and a repair round after routing.

@@ -296,3 +296,14 @@ written by sign-off's record option.
      - 0
      - 0.471
      - held-wires-1
+   * - held-wires-2
+     - ``beb3d7b`` (held mode)
+     - whole sign-off of ``compounder_background`` on held routing with a repair round after it, SIGNOFF FAIL
+       on the record check alone (setup 0.30 ns below release 1.4's recorded figure)
+     - +0.708
+     - 0
+     - +0.115
+     - 0 on the tracks
+     - 0
+     - 0.471
+     - held-wires-2
