@@ -148,6 +148,13 @@ bands leave no met3 track free (DEF read with a scratch script). The free router
 wires, the trunk among them. Keeping new wires from running under a trunk was not tried: a blockage on met2
 under each trunk wire would also stop the met2 wires that only cross it.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of ``5f402c5`` with an empty ``HOME`` passed in 586 s (``ci: 8 passed, 0
+failed``). It runs neither ECO routing. A first attempt from a shell with every variable cleared failed at
+the one-lane bench, because the kit's path was unset; that was the shell, not the project.
+
 Not run
 -------
 
