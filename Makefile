@@ -141,11 +141,66 @@ $(addprefix $(RESULTS)/views/,$(VIEW_TECH)): $(RESULTS)/views/%: $(TECH_DIR)/lay
 	@mkdir -p $(@D)
 	cp $(TECH_DIR)/$* $@
 
-# Engineering change on release 1.3: the background value (eco/background). Its patches apply to a copy of the
-# sources, the copy is synthesised by the unchanged script, and the changed registers' cones go into release
-# 1.3's routed database, which the frozen scripts above rebuild. The ECO stops unless that database is
-# release 1.3's own, by the digest of its DEF.
-ECO_NAME := background
+# Sign-off: the whole flow, then sign-off and the project's own checks on the layout and extraction that
+# sign-off judged. Every step runs whatever the others gave; the target fails if any failed.
+# 'make signoff-checks' runs the own checks alone on the last sign-off run's results.
+SIGNOFF_CHECKS := check-scan-shift check-xprop check-clocks check-layer-rc check-stage-margins check-views
+# The run renews runs/signoff.csv, the figures that sign-off's record check holds later runs to, for committing
+# with the run's record.
+SIGNOFF_ARGS ?= --record
+
+# An engineering change on a released routed block (Specification, Engineering changes) is made with
+# ECO_NAME set to its folder under eco/, which holds its patches, its register list and the digest of the
+# start DEF. Its patches apply to a copy of the sources, the copy is synthesised by the unchanged script, and
+# the changed registers' cones go into the released routed database, which the scripts above rebuild. The
+# ECO stops unless that database is the release's own, by the digest of its DEF. Without ECO_NAME, the
+# targets below are the block's own.
+ECO_NAME ?=
+
+# $(1) is run, or skip for the own checks alone
+define signoff_and_checks
+	@mkdir -p $(RESULTS)/signoff; summary=""; failed=0; passed=0; \
+	if [ "$(1)" = run ]; then \
+	  signoff run signoff/$(SIGNOFF_CONFIG).toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); status=$${PIPESTATUS[0]}; \
+	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -1); \
+	  if [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS "* ]]; then \
+	    summary+="signoff: pass ($$verdict)"$$'\n'; passed=$$((passed + 1)); \
+	  else \
+	    summary+="signoff: fail (exit $$status, $${verdict:-no verdict}; $(SIGNOFF_LOG))"$$'\n'; failed=$$((failed + 1)); \
+	  fi; \
+	else \
+	  summary+="signoff: not run, the checks read $(SIGNOFF_OUT)"$$'\n'; \
+	fi; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(CHECK_MAKE) $$check; then \
+	    summary+="$$check: pass"$$'\n'; passed=$$((passed + 1)); \
+	  else \
+	    summary+="$$check: fail"$$'\n'; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "== summary"; printf '%s' "$$summary"; \
+	echo "$(SIGNOFF_CONFIG) sign-off and own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+ifeq ($(ECO_NAME),)
+SIGNOFF_CONFIG := $(DESIGN)
+SIGNOFF_LOG = $(RESULTS)/signoff/$(SIGNOFF_CONFIG).log
+SIGNOFF_OUT = $(RESULTS)/signoff/$(SIGNOFF_CONFIG)
+SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+# Through a variable, so that 'make -n signoff' runs no check and no sign-off.
+CHECK_MAKE = $(MAKE) --no-print-directory SIGNOFF_DIR=$(SIGNOFF_OUT) ROUTED_SPEF=$(SIGNOFF_SPEF) \
+  CLOCK_SPEF=$(SIGNOFF_SPEF) CLOCK_POWER_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef \
+  CLOCK_FAST_SPEF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef CLOCK_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl
+
+.PHONY: signoff-checks
+signoff: final views
+	$(call signoff_and_checks,run)
+
+signoff-checks:
+	$(call signoff_and_checks,skip)
+else
 ECO_DIR := $(RESULTS)/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
@@ -203,14 +258,10 @@ eco-final: $(ECO_DIR)/eco/$(DESIGN).odb
 eco-views: $(ECO_DIR)/eco/$(DESIGN).odb
 	$(ECO_MAKE) views
 
-# the whole flow, the change, then sign-off and the project's own checks on the layout and extraction that
-# sign-off judged. Every step runs whatever the others gave; the target fails if any failed.
-# 'make signoff-checks' runs the own checks alone on the last sign-off run's results.
+# the whole flow, the change, then sign-off and the project's own checks on the changed layout; the change has
+# no stages of its own to hold to sign-off's slack
 SIGNOFF_CONFIG := $(DESIGN)_$(ECO_NAME)
-SIGNOFF_CHECKS := check-scan-shift check-xprop check-clocks check-layer-rc check-views
-# The run renews runs/signoff.csv, the figures that sign-off's record check holds later runs to, for committing
-# with the run's record.
-SIGNOFF_ARGS ?= --record
+SIGNOFF_CHECKS := $(filter-out check-stage-margins,$(SIGNOFF_CHECKS))
 SIGNOFF_LOG = $(RESULTS)/signoff/$(SIGNOFF_CONFIG).log
 SIGNOFF_OUT = $(RESULTS)/signoff/$(SIGNOFF_CONFIG)
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
@@ -223,32 +274,6 @@ CHECK_MAKE = $(ECO_MAKE) SIGNOFF_DIR=$(SIGNOFF_OUT) ROUTED_SPEF=$(SIGNOFF_SPEF) 
   XPROP_DESIGN=$(ECO_SRC)/design.json XPROP_BENCH=$(ECO_SRC)/checks/xprop.sv \
   ESTIMATE_SPEF=$(RESULTS)/route/estimate_slow.spef ESTIMATE_GUIDES=$(RESULTS)/route/estimate.guide
 
-# $(1) is run, or skip for the own checks alone
-define signoff_and_checks
-	@mkdir -p $(RESULTS)/signoff; summary=""; failed=0; passed=0; \
-	if [ "$(1)" = run ]; then \
-	  signoff run signoff/$(SIGNOFF_CONFIG).toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); status=$${PIPESTATUS[0]}; \
-	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -1); \
-	  if [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS "* ]]; then \
-	    summary+="signoff: pass ($$verdict)"$$'\n'; passed=$$((passed + 1)); \
-	  else \
-	    summary+="signoff: fail (exit $$status, $${verdict:-no verdict}; $(SIGNOFF_LOG))"$$'\n'; failed=$$((failed + 1)); \
-	  fi; \
-	else \
-	  summary+="signoff: not run, the checks read $(SIGNOFF_OUT)"$$'\n'; \
-	fi; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  echo "== $$check"; \
-	  if $(CHECK_MAKE) $$check; then \
-	    summary+="$$check: pass"$$'\n'; passed=$$((passed + 1)); \
-	  else \
-	    summary+="$$check: fail"$$'\n'; failed=$$((failed + 1)); \
-	  fi; \
-	done; \
-	echo "== summary"; printf '%s' "$$summary"; \
-	echo "$(SIGNOFF_CONFIG) sign-off and own checks: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-endef
 
 # The release's testbench and model as they stand, on the RTL with the change's RTL patch alone, through
 # sign-off's bench check under a generated copy of the change's configuration. The runs are expected to fail
@@ -298,6 +323,7 @@ signoff: eco-final eco-views
 
 signoff-checks:
 	$(call signoff_and_checks,skip)
+endif
 
 # own checks beside sign-off
 include tools/checks.mk
@@ -436,6 +462,14 @@ test-check-stage-margins:
 	@grep -q 'FAIL global route: .* beyond 0.4 ns' $(RESULTS)/checks/stage_margins/case.log
 	@echo "stage_margins fails on tests/cases/stage_margins as expected"
 
+# Mutants of the background value's logic (tests/cases/background_mutants), written with the change for
+# release 1.4 and kept on the RTL that now holds it, each through sign-off's bench check on a patched copy of
+# the sources. Fails when one survives or a bench does not run.
+.PHONY: mutants-background
+mutants-background: eco/run_mutants.py eco/apply_patch.py
+	python3 eco/run_mutants.py --mutants tests/cases/background_mutants --config signoff/$(DESIGN).toml \
+	  --out $(RESULTS)/mutants/background --jobs 4
+
 # model
 .PHONY: model-test
 model-test:
@@ -451,12 +485,7 @@ ci-signoff:
 ci-early: $(RESULTS)/place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(RESULTS)/signoff/early
 
-# the background change's patched copy against its own configuration
-.PHONY: ci-eco
-ci-eco: $(ECO_SRC)/design.json
-	signoff run signoff/$(SIGNOFF_CONFIG).toml --only lock,design,bench --out $(RESULTS)/signoff/ci-$(ECO_NAME)
-
-CI_STEPS := model-test ci-signoff lanes1 ci-place equivalence ci-early test-checks ci-eco
+CI_STEPS := model-test ci-signoff lanes1 ci-place equivalence ci-early test-checks
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

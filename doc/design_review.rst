@@ -268,6 +268,12 @@ who had no part in it and had only the requirements, *Interface* and the plan. T
 asked of the change and reported E1 to E9. The plan as specified carries the fixes given here. Runs named
 release-1.4 are those of the release record.
 
+Since release 1.5 the change is in the RTL, and its function is covered by the block's own testbench: the cases
+that the verification plan lists under Background value, in the runs regs, frames, midframe, misprogram,
+core_reset, axi_reset, backpressure, both_resets and random, and the thirteen mutants of ``make
+mutants-background``. The rows below concern the ECO stage as release 1.4 ran it, and their runs stand for that
+release. The stage itself stays in the flow for the next change.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 9 28 18

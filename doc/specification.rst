@@ -658,7 +658,33 @@ Engineering changes
 A change after release leaves the released design's RTL, scripts and settings exactly as they are, so that
 ``make`` still rebuilds the released database bit for bit. The change is made of patches in ``eco/NAME/``, which
 ``make`` applies to a copy of the sources in ``build/NAME/src``, and of a script on the released routed database.
-The method below serves every block of the scanner that follows this flow.
+The method below serves every block of the scanner that follows this flow. Release 1.4 was made so on release
+1.3. The next base release takes the change into its RTL: release 1.5 holds the background value in ``rtl/``,
+``tb/``, ``model/`` and ``checks/``, and release 1.4 is built from its own commit.
+
+A change on release 1.5 is started so:
+
+- ``eco/NAME/`` holds the change's patches on the checkout (``rtl.patch``, ``tb.patch``, ``model.patch`` and
+  ``checks.patch`` as needed), the changed registers in ``registers.txt`` and the digest of release 1.5's final
+  DEF in ``start.sha256`` (``sha256sum build/eco/compounder.def`` on the release build).
+- ``signoff/compounder_NAME.toml`` is the block's configuration with the change's design, netlist, DEF, GDS and
+  memory model under ``build/NAME/``, a ``[frozen]`` table against ``build/eco/compounder.def`` and the
+  change's bounds as goals (cells moved, cells added, nets rerouted), derived in this section before the first
+  trial.
+- ``make ECO_NAME=NAME signoff`` rebuilds release 1.5's routed block, checks its DEF against the digest, makes
+  the change, its GDS, picture and views in ``build/NAME/``, runs sign-off on that configuration and the
+  project's own checks on the changed layout. ``make ECO_NAME=NAME functional-eco`` stops after the change,
+  and ``eco-mutants``, ``eco-new-paths`` and ``eco-locked-bench`` serve as in release 1.4. Without
+  ``ECO_NAME``, ``make`` builds and signs off the block itself.
+
+The next change is routed by the free router, the default (``ECO_ROUTE`` unset). In release 1.4 free routing
+moved the wires of 2,421 neighbouring nets, 79 of the core tree among them, and the spread of the tree rose from
+1.152 to 1.203 ns, but sign-off passed with setup at +1.010 ns. Held routing keeps every other net's wire, but
+its new wires then run beside and under held trunks: in record held-wires-1 the core clock's port skew rose to
+0.57 ns with the trunks held at their drawn width, and in record held-wires-2, with the trunks widened and one
+repair round, its only whole sign-off run failed the record check with setup at +0.708 ns and the spread at
+1.260 ns. Held routing becomes the next change's mode only once new wires are kept from running under the held
+trunks, which was not tried, and once a whole sign-off run of it meets the release's recorded figures.
 
 #. The patched copy is synthesized by the unchanged synthesis script. Register names match between the two
    netlists, gate and net names do not.
@@ -727,8 +753,11 @@ its wires), the power grid, the pins and the outline. The leaves that take the n
 sinks' clock arrivals move a little. Sign-off times them with the rest, and the clock report gives the tree's
 figures after the change. Fill cells are placed anew, and the ``[frozen]`` comparison leaves them out.
 
-Background value
-~~~~~~~~~~~~~~~~
+Background value, release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This and the next two sections give the change as release 1.4 made it. Release 1.5 has the same function in its
+RTL.
 
 Release 1.4 adds BACKGROUND (0x01C) and ID[15:12] REVISION (*Interface*, section Registers). BACKGROUND is an
 8-bit control register of the register table on the ungated core clock, written through its enable like
@@ -768,8 +797,8 @@ the accumulator's read registers beside them, behind no clock gate, and join sca
 ``u_accumulator.read_word[18]``, which grows from 871 to 879 flops. The DEF holds no scan chain section, and the
 scan shift check traces the chains from the netlist, so it takes the new length from the layout.
 
-New paths
-~~~~~~~~~
+New paths, release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
 
 The new paths are short against the 12.5 ns period. BACKGROUND reaches each normalizer's output register through
 one mux, over at most 0.5 mm of wire, and the read mux over about 0.6 mm. At ss with OCV a flop's clock to
@@ -783,11 +812,12 @@ ss. Hold repair runs at both corners on the new cells alone. A delay placed behi
 copied divider path, so that path's setup slack after repair is in the run record. The new flops' scan path
 into ``read_word[18]`` is short and gets the same repair.
 
-Targets of the change
-~~~~~~~~~~~~~~~~~~~~~
+Targets of the change, release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The change has its own sign-off configuration, ``signoff/compounder_background.toml``, which includes the
-specification's limits and adds a ``[frozen]`` table against release 1.3's final DEF. Its bounds are derived
+The change had its own sign-off configuration, ``signoff/compounder_background.toml`` (in release 1.4's
+commit), which included the specification's limits and added a ``[frozen]`` table against release 1.3's final
+DEF. Its bounds were derived
 from the cone figures above.
 
 .. list-table::
@@ -815,6 +845,7 @@ Status
 
 RTL freeze is declared at commit ``819256a``, after the first routed block and its sign-off runs had called for
 their last RTL change (the reset bypass as a single kit mux). A later RTL change needs a reason from a report, a
-review or a failing test. The outline is fixed from the measured cell area at freeze: a die of 3,309.2 x
+review or a failing test. Release 1.5's one RTL change is the merge of the background value (section Engineering
+changes), whose reason is the engineering change that rows E1 to E9 of the design review cover. The outline is fixed from the measured cell area at freeze: a die of 3,309.2 x
 2,206.2 um (3:2) and a core of 3,289.0 x 2,184.2 um, at 44.0% utilization before placement. Figures in this
 document that rest on the SRAM's typical-only Liberty are estimates.

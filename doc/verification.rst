@@ -173,13 +173,13 @@ to its loads. ``make final`` draws it from the ECO layout. The picture below was
 .. image:: ../runs/clock-tree.png
    :width: 600
 
-Background change
------------------
+Background value
+----------------
 
-Release 1.4 adds BACKGROUND and REVISION as an engineering change on release 1.3 (*Specification*, section
-Engineering changes). The testbench and the model of release 1.3 stay as they are, and their changes are the
-patches ``eco/background/tb.patch`` and ``eco/background/model.patch``, which ``make`` applies to the copy in
-``build/background/src``. The patched testbench keeps the twelve runs, so the new cases go into them.
+Release 1.4 added BACKGROUND and REVISION as an engineering change on release 1.3, with the testbench's and the
+model's changes as patches on a copy of the sources (*Specification*, section Engineering changes). Since
+release 1.5 the RTL, the testbench, the model and the four-state bench hold the change themselves, and these are
+cases of the block's own testbench. It keeps the twelve runs, so the new cases are in them.
 
 .. list-table::
    :header-rows: 1
@@ -208,13 +208,13 @@ patches ``eco/background/tb.patch`` and ``eco/background/model.patch``, which ``
        random values and strobes in the random run
 
 None of the workload's cases has a voxel of weight sum 0, so the frames that need them narrow every angle's source
-volume in x, which leaves 416 to 832 such voxels in a tile. The patched bench runs in 16 s in sign-off. It was also
+volume in x, which leaves 416 to 832 such voxels in a tile. In release 1.4 the patched bench ran in 16 s in sign-off. It was also
 run in the simulator with the kit's cell models, and a copy of the RTL in which BACKGROUND is not refused while
 BUSY, one in which the normalizer gives 0, and one in which its reset is lost each failed it.
 
-The locked testbench of release 1.3, run on the patched RTL (``make eco-locked-bench``, which applies
-``rtl.patch`` alone and runs sign-off's bench check on that copy), passes eight runs and fails only where the
-interface changed. The first failure of each failing run, from the release-1.4 build:
+In release 1.4, the locked testbench of release 1.3, run on the patched RTL (``rtl.patch`` alone, through
+sign-off's bench check), passed eight runs and failed only where the interface changed. The first failure of
+each failing run, from the release-1.4 build:
 
 .. list-table::
    :header-rows: 1
@@ -236,13 +236,14 @@ there, on the changed refusal decode, which ``+test=regs`` caught. Seventeen mut
 changed copy of the RTL (decode, reset value and reset, refusal while BUSY, strobes, write data, read mux,
 REVISION, the voxel mux in each lane), were each caught by the patched testbench in the simulator in
 development; they were not kept. Thirteen of the same kinds are kept as patches in
-``tests/cases/background_mutants``, and ``make eco-mutants`` puts each through sign-off's bench check on a
-patched copy of its own. On the release-1.4 build all thirteen were caught (record release-1.4).
-Not covered: a BACKGROUND write presented with START, the reset sweeps across a write or read of BACKGROUND
-itself, and voxels of weight sum 0 in the frames
-of ``both_resets``.
+``tests/cases/background_mutants``. They stay a make target on the RTL that now holds the change: ``make
+mutants-background`` applies each to a copy of the checkout's sources and puts it through sign-off's bench
+check, and fails when one survives or a bench does not run. Whether sign-off's own draw falls on the new lines
+depends on its seed and was not relied on. On the release-1.4 build all thirteen were caught through the
+change's patched copy (record release-1.4), and on the merged RTL all thirteen were caught again (record
+clock-tree-2). Not covered: a BACKGROUND write presented with START, the reset sweeps across a write or
+read of BACKGROUND itself, and voxels of weight sum 0 in the frames of ``both_resets``.
 
-The four-state run (``make check-xprop``) takes the patched copy of ``checks/xprop.sv`` (``eco/background/
-checks.patch``), which also reads BACKGROUND after each reset, writes it before the frame and holds the read data
-and the voxel data to known values at every handshake. It failed on a copy of the RTL without BACKGROUND's reset
-(the first read's data unknown).
+The four-state run (``make check-xprop``) reads BACKGROUND after each reset, writes it before the frame and holds
+the read data and the voxel data to known values at every handshake. It failed on a copy of the RTL without
+BACKGROUND's reset (the first read's data unknown).

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Mutants of an engineering change's new logic, each run through sign-off's bench check.
+"""Mutants of a change's new logic, each run through sign-off's bench check.
 
-Each mutant is a patch that applies after the change's own patches. For each, the sources are copied and
-patched, the change's sign-off configuration is copied with its design and models pointed at that copy, and
-sign-off runs the bench alone. A mutant is caught when any run of the bench fails. The script fails when a
+Each mutant is a patch that applies to the checkout's sources, or, for an engineering change made on a copy,
+after the change's own patches. For each, the sources are copied and patched, the sign-off configuration is
+copied with its design and models pointed at that copy, and sign-off runs the bench alone. A mutant is caught when any run of the bench fails. The script fails when a
 mutant survives, and when a bench did not run at all (a mutant that does not build, a missing report).
 """
 
@@ -23,7 +23,7 @@ def prepare(mutant, args):
         shutil.rmtree(folder)
     patches = folder / "patches"
     patches.mkdir(parents=True)
-    for patch in sorted(args.change.glob("*.patch")):
+    for patch in sorted(args.change.glob("*.patch")) if args.change else []:
         shutil.copy2(patch, patches / patch.name)
     # named to sort after the change's patches
     shutil.copy2(mutant, patches / f"zz_{mutant.name}")
@@ -34,10 +34,17 @@ def prepare(mutant, args):
         return None, f"does not apply: {result.stderr.strip() or result.stdout.strip()}"
     text = args.config.read_text()
     text = re.sub(r'^name = .*$', f'name = "{args.config.stem}_{mutant.stem}"', text, count=1, flags=re.M)
-    prefix = args.eco_src.as_posix().rstrip("/") + "/"
-    if prefix not in text:
-        return None, f"the configuration names nothing under {prefix}"
-    text = text.replace(prefix, source.as_posix() + "/")
+    if args.eco_src:
+        prefix = args.eco_src.as_posix().rstrip("/") + "/"
+        if prefix not in text:
+            return None, f"the configuration names nothing under {prefix}"
+        text = text.replace(prefix, source.as_posix() + "/")
+    else:
+        # the checkout's own configuration names the design and the memory model from the root
+        for name in ('"design.json"', '"tb/models/'):
+            if name not in text:
+                return None, f"the configuration does not name {name}"
+            text = text.replace(name, f'"{source.as_posix()}/{name[1:]}')
     config = folder / "config.toml"
     config.write_text(text)
     return config, None
@@ -70,12 +77,14 @@ def run(mutant, args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--mutants", type=Path, required=True, help="folder of mutant patches")
-    parser.add_argument("--change", type=Path, required=True, help="folder of the change's patches")
-    parser.add_argument("--config", type=Path, required=True, help="the change's sign-off configuration")
-    parser.add_argument("--eco-src", type=Path, required=True, help="the patched copy that the configuration names")
+    parser.add_argument("--change", type=Path, help="folder of an engineering change's patches, applied first")
+    parser.add_argument("--config", type=Path, required=True, help="the sign-off configuration")
+    parser.add_argument("--eco-src", type=Path, help="the change's patched copy that the configuration names")
     parser.add_argument("--out", type=Path, required=True, help="folder for the mutants' copies and runs")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
+    if (args.change is None) != (args.eco_src is None):
+        sys.exit("run_mutants: --change and --eco-src go together")
 
     mutants = sorted(args.mutants.glob("*.patch"))
     if not mutants:

@@ -12,6 +12,7 @@ MISS_LIMIT = (1 << 20) - 1
 
 GEOMETRY = 0x008
 ANGLE_ENABLE = 0x00C
+BACKGROUND = 0x01C
 END = 0xFFFFFFFF
 
 
@@ -77,6 +78,7 @@ class Frame:
         self.tiles = tiles or ((geometry & 0xF) + 1, (geometry >> 8 & 0xF) + 1, (geometry >> 16 & 0x1F) + 1)
         enable = self.registers.get(ANGLE_ENABLE, 0) & 0xFF
         self.angles = [Angle(self.registers, index) for index in range(8) if enable >> index & 1]
+        self.background = self.registers.get(BACKGROUND, 0) & 0xFF
 
     @classmethod
     def from_case(cls, path, tiles=None):
@@ -158,11 +160,11 @@ def interpolate(samples, fields):
     return value
 
 
-def normalize(total, weight_total):
+def normalize(total, weight_total, background=0):
     total = np.asarray(total, dtype=np.int64)
     weight_total = np.asarray(weight_total, dtype=np.int64)
     safe = np.maximum(weight_total, 1)
-    return np.where(weight_total > 0, (2 * total + weight_total) // (2 * safe), 0)
+    return np.where(weight_total > 0, (2 * total + weight_total) // (2 * safe), background)
 
 
 def tile_beats(voxels):
@@ -175,7 +177,7 @@ def tile_beats(voxels):
 
 
 def run_frame(frame, source=workload_source):
-    result = {"footprints": [], "voxel_beats": [], "voxels": [], "miss_count": 0, "passes": 0}
+    result = {"footprints": [], "voxel_beats": [], "voxels": [], "miss_count": 0, "passes": 0, "empty": 0}
     for tile in frame.tile_order():
         total = np.zeros((TILE_K, TILE_J, TILE_I), dtype=np.int64)
         weight_total = np.zeros_like(total)
@@ -196,7 +198,8 @@ def run_frame(frame, source=workload_source):
             assert update.max() < 1 << 16 and total.max() < 1 << 20 and weight_total.max() < 1 << 12
             result["miss_count"] = min(MISS_LIMIT, result["miss_count"] + fields["miss"])
             result["passes"] += 1
-        voxels = normalize(total, weight_total)
+        voxels = normalize(total, weight_total, frame.background)
+        result["empty"] += int(np.count_nonzero(weight_total == 0))
         assert voxels.max() <= 255
         result["voxels"].append(voxels)
         result["voxel_beats"].append(tile_beats(voxels))
@@ -234,6 +237,7 @@ def main():
     print(f"passes {result['passes']}, footprint beats {len(stream)}")
     print(f"voxel beats {len(voxel_beats)} for {voxel_count} voxels")
     print(f"MISS_COUNT {result['miss_count']}")
+    print(f"voxels of weight sum 0 {result['empty']}, background {frame.background}")
     voxels = np.concatenate([tile.reshape(-1) for tile in result["voxels"]])
     print(f"voxels min {voxels.min()} max {voxels.max()} mean {voxels.mean():.3f}")
     print(f"voxel beat checksum {int(np.bitwise_xor.reduce(voxel_beats)):016x}")

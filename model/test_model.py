@@ -1,3 +1,4 @@
+import os
 import pathlib
 from fractions import Fraction
 
@@ -8,13 +9,27 @@ import compounder_model as model
 import controller
 import throughput
 
-CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+def case_folder():
+    # A patched copy under build/ holds no tests/ of its own, so the checkout's cases are looked for above it,
+    # from the file and from the logical working folder, since build/ may be a symbolic link.
+    here = pathlib.Path(os.path.abspath(__file__)).parent
+    for start in (here, pathlib.Path(os.environ.get("PWD", os.getcwd()))):
+        for folder in (start, *start.parents):
+            if (folder / "tests" / "cases" / "workload.hex").is_file():
+                return folder / "tests" / "cases"
+    return here.parent / "tests" / "cases"
+
+
+CASES = case_folder()
 CASE_NAMES = ("workload.hex", "steer2020.hex", "heldword.hex")
 
 
-def single_angle(origin, offset=(0, 0, 0), footprint=(24, 10, 10), weight=64, tiles=(1, 1, 1)):
+def single_angle(origin, offset=(0, 0, 0), footprint=(24, 10, 10), weight=64, tiles=(1, 1, 1), background=None):
     base = 0x100
     writes = [(0x008, (tiles[0] - 1) | (tiles[1] - 1) << 8 | (tiles[2] - 1) << 16)]
+    if background is not None:
+        writes.append((0x01C, background))
     writes += [(base + 4 * axis, origin[axis] & 0xFFFFFF) for axis in range(3)]
     for output_axis in range(3):
         for axis in range(3):
@@ -57,6 +72,12 @@ def test_normalize_rounds_half_up():
     assert model.normalize(2, 3) == 1
     assert model.normalize(0, 0) == 0
     assert model.normalize(8 * 255 * 255, 8 * 255) == 255
+
+
+def test_normalize_background():
+    assert model.normalize(0, 0, 0xA5) == 0xA5
+    assert model.normalize(3, 2, 0xA5) == 2
+    assert list(model.normalize([0, 510, 0], [0, 2, 0], 7)) == [7, 255, 7]
 
 
 def test_normalize_matches_exact_rounding():
@@ -119,6 +140,37 @@ def test_miss_count():
     result = model.run_frame(frame)
     assert result["miss_count"] == 2 * 16 * 8
     assert np.all(result["voxels"][0][:, 7, :] == 0)
+
+
+# background
+
+def test_background_fills_voxels_outside_the_volume():
+    # origin x = -2.5 puts i = 0 to 2 before the volume, so those voxels have weight sum 0
+    origin = (-5 << 13, 9 << 12, 3 << 14)
+    plain = model.run_frame(single_angle(origin, offset=(-2, 0, 0)))
+    filled = model.run_frame(single_angle(origin, offset=(-2, 0, 0), background=0x1C3))
+    empty = plain["voxels"][0] == 0
+    assert filled["empty"] == plain["empty"] == 3 * 8 * 8
+    assert np.all(empty[:, :, :3]) and not np.any(empty[:, :, 3:])
+    assert np.all(filled["voxels"][0][:, :, :3] == 0xC3)
+    assert np.array_equal(filled["voxels"][0][:, :, 3:], plain["voxels"][0][:, :, 3:])
+    assert int(filled["voxel_beats"][0]) & 0xFFFFFF == 0xC3C3C3
+
+
+def test_background_for_weight_zero():
+    frame = single_angle((3 << 13, 9 << 12, 3 << 14), weight=0, background=0x5A)
+    result = model.run_frame(frame)
+    assert result["empty"] == model.TILE_VOXELS
+    assert np.all(result["voxels"][0] == 0x5A)
+    assert result["miss_count"] == 0
+
+
+def test_background_zero_gives_release_1_3_voxels():
+    origin = (-5 << 13, 9 << 12, 3 << 14)
+    zero = model.run_frame(single_angle(origin, offset=(-2, 0, 0), background=0))
+    unset = model.run_frame(single_angle(origin, offset=(-2, 0, 0)))
+    assert zero["empty"] > 0
+    assert np.array_equal(zero["voxel_beats"], unset["voxel_beats"])
 
 
 # held word

@@ -119,6 +119,7 @@ module compounder
   logic [7:0][3:0]             cfg_size_z_m1;
   logic [7:0][2:0][9:0]        cfg_source_size;
   logic [7:0][7:0]             cfg_weight;
+  logic [7:0]                  cfg_background;
   logic                        frame_start;
   logic                        frame_continuous;
   logic                        frame_busy;
@@ -159,7 +160,8 @@ module compounder
     .cfg_size_y_m1    (cfg_size_y_m1),
     .cfg_size_z_m1    (cfg_size_z_m1),
     .cfg_source_size  (cfg_source_size),
-    .cfg_weight       (cfg_weight)
+    .cfg_weight       (cfg_weight),
+    .cfg_background   (cfg_background)
   );
 
   // source port and loader
@@ -760,6 +762,7 @@ module compounder
       .sum_valid   (sum_valid[lane]),
       .sum         (sum[lane]),
       .wsum        (wsum[lane]),
+      .background  (cfg_background),
       .voxel_valid (voxel_valid[lane]),
       .voxel       (voxel[lane]),
       .busy        (normalizer_busy[lane])

@@ -5,6 +5,7 @@ module normalizer (
   input  logic        sum_valid,
   input  logic [19:0] sum,
   input  logic [11:0] wsum,
+  input  logic [7:0]  background,
 
   output logic        voxel_valid,
   output logic [7:0]  voxel,
@@ -93,7 +94,7 @@ module normalizer (
     remainder_2 <= remainder_2_next;
     divisor_2 <= divisor_1;
     quotient_2 <= {quotient_1, quotient_2_next};
-    voxel <= zero_pipe[1] ? 8'd0 : {quotient_2, quotient_3_next};
+    voxel <= zero_pipe[1] ? background : {quotient_2, quotient_3_next};
   end
 
   assign busy = sum_valid | (|valid_pipe) | voxel_valid;
