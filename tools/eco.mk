@@ -8,7 +8,7 @@ $(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DIR)/synth/inputs.sha256
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@$(REPORT_TIME)
 
-# the change on release 1.3's routed database
+# the change on the released routed database
 # By default the change is placed, repaired and routed in one session, as in release 1.4, and the router may
 # move the wires of neighbouring nets. With ECO_ROUTE = held it is placed and repaired off the clock tree's
 # wiring on the pin layers, routed in a second session on a DEF in which every other net is held as special
