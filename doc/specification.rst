@@ -249,13 +249,13 @@ driver to the nearest free site.
      - drives
    * - root
      - ``clkinv_16``
-     - the top inverter
+     - the two top inverters
    * - top
      - ``clkinv_16``
-     - the quad inverters, and the 11 clock gates of 200 registers or more
+     - up to 8 of the quad inverters and the 11 clock gates of 200 registers or more
    * - quad
      - ``clkinv_16``
-     - up to 6 branch inverters
+     - up to 4 branch inverters
    * - branch
      - ``clkinv_8``
      - up to 4 mid buffers within 1,200 um, and the 16 bank clock gates
@@ -266,19 +266,20 @@ driver to the nearest free site.
      - ``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16``, the smallest with a slew at ss within 0.22 ns
      - up to 24 registers within 250 um and 0.12 pF
 
-The ``clk`` pin stands in the 60 um channel between S1 and S2. The port's driver takes 510 um of wire up the
-channel to the root inverter, which stands 18 um above the top edge of the south macro row, clear of its halo, at
-the pin's x. An even number of inverters stands above every buffer and every clock gate (four on the
+The ``clk`` pin stands in the 60 um channel between S1 and S2. The root inverter stands 15 um above the pin and
+drives the wire up the channel to the two top inverters, one over the west half of the loads of the top level and
+one over the east half. An even number of inverters stands above every buffer and every clock gate (four on the
 ungated paths, two above the large gates), so each register and each gate sees the clock uninverted. Every core register is six cells from the pin.
 
 A clock gate of 200 registers or more (the eight angle gates of the register table, the sequencer's and the two
 coordinate generators' gates, 3,337 registers) drives one ``clkbuf_16`` beside it, which drives mid buffers of up
 to six leaves, each of up to 24 registers within 300 um and 0.12 pF. These registers are spread over up to 470 by
 1,000 um and mixed with each other's, so their leaves are wider than the others. The gate stands at the centre of
-its buffer's loads and is driven by the top inverter, so that the gate and its buffer take the places of a quad
+its buffer's loads and is driven by a top inverter, so that the gate and its buffer take the places of a quad
 and a branch inverter. The branch
-inverters are ``clkinv_8``, whose input is half that of ``clkinv_16``, so that a quad inverter's six loads keep
-its slew under the SDC's 0.75 ns. A bank gate (32
+inverters are ``clkinv_8``, whose input is half that of ``clkinv_16``, so that a quad inverter's loads keep
+its slew under the SDC's 0.75 ns. A branch over the latest registers may step up to ``clkinv_16`` (section
+Balance of the core tree). A bank gate (32
 registers along a bank's read edge) stands among the mid buffers and drives its two leaves. Every gate is swapped
 from ``sdlclkp_1`` to ``sdlclkp_4``, which drives a buffer's input in about 0.5 ns at ss. Its clock arrives
 about 1 ns before the registers that launch its enable, which leaves the enable logic over 8 ns at ss.
@@ -314,6 +315,94 @@ the port's driver then give a mean insertion delay at ss of about 2.9 ns. The cl
 from the tree's switched capacitance at 1.8 V and 80 MHz: about 2 mW in register clock pins (6,968 x 1.7 fF, less
 the gated share), under 4 mW in about 175 mm of wire at the rule's capacitance, and about 4 mW in the tree cells,
 near 10 mW in all. Figures of the built tree are given in the release record and in record clock-tree-1.
+
+Balance of the core tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree of releases 1.3 and 1.4 gives every core register six cells but not the same delay. On release 1.4's
+ss extraction its registers' arrivals spread from 2.324 to 3.527 ns (1.203 ns, bound 0.5 ns), around a mean of
+2.960 ns. The registers under one leaf stand within 0.039 ns of each other (0.008 ns on average), so the whole
+spread lies between subtrees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - latest register, ``u_accumulator.acc_wr_data[9]`` (3.527 ns)
+     - earliest register, ``u_sequencer.token_parity[17]`` (2.324 ns)
+   * - port driver and root
+     - 0.564 ns: 510 um of wire from the pin up the channel, then the root inverter
+     - the same
+   * - top
+     - 0.381 ns, 15 loads
+     - the same
+   * - quad or large gate
+     - ``core_clock_quad_3`` 918 um east of the top: 0.870 ns with its wire
+     - ``core_clock_quad_1`` beside the top: 0.502 ns
+   * - branch
+     - ``core_clock_branch_31`` in the channel between A0 and A1, 745 um on: 0.588 ns
+     - ``core_clock_branch_19``, 499 um on, four near loads: 0.280 ns
+   * - mid
+     - ``core_clock_mid_113``, a ``clkbuf_4`` north of A0: 0.681 ns
+     - ``core_clock_mid_75``, a ``clkbuf_4`` with one leaf: 0.289 ns
+   * - leaf
+     - ``clkbuf_8``, 12 registers: 0.443 ns
+     - ``clkbuf_16``, 24 registers: 0.308 ns
+
+The latest register is late for three causes. The grouping sees only its sinks: the branch stands in the channel
+between the accumulation banks and drives a mid buffer north of A0, so that wire runs round the macro. That mid
+buffer was sized on the estimates, which do not see the detour, and a ``clkbuf_4`` drives 68 fF of extracted
+load in 0.68 ns. The quad stands 918 um from the top at the end of a long net with five far loads. The earliest
+register is early because its quad, branch and mid drive short wires and light loads, and nothing in the tree
+adds delay where the wire is short. By subtree, ``core_clock_quad_1`` (1,222 registers near the centre) has a
+mean of 2.548 ns and ``core_clock_quad_3`` (969 registers east of the band's centre) 3.226 ns. The 52 leaves
+later than 3.2 ns all hang from ``clkbuf_4`` or ``clkbuf_8`` mid buffers, and the 99 leaves earlier than 2.8
+ns mostly from ``core_clock_quad_1``. The source port's capture register of the worst setup path
+(``u_source_port.main_data[25]``) takes the clock at 2.779 ns, 0.18 ns before the mean at which its input
+delay counts, which costs that path the same setup.
+
+The tree of release 1.5 keeps the levels and cells above and changes five things.
+
+- Groups of leaves and of mid buffers keep off the macros: a group whose box overlaps a macro with its 10 um
+  halo is cut along that macro's edge before it is cut by count. The registers north of A0, between A0 and A1,
+  south of A1 and east of them, and those in the channels between the source banks, so get leaves and mid
+  buffers of their own beside them. Every driver whose place falls on a macro or its halo moves to the nearest
+  point outside it, so that drivers stand in the channels. Branch and quad groups still span macros, and their
+  wires run through the channels between them.
+- The root inverter stands 15 um above the ``clk`` pin. The root then drives the 510 um up the channel, where
+  the port's driver did, which takes about 0.17 ns off every register on the tree stage's estimates.
+- The top level has two inverters of up to 8 loads each instead of one of 15, and a quad drives up to 4
+  branches instead of 6. The single top drove 1.9 mm of wire and its far loads saw a slow edge, and a quad of
+  five or six far branches took 0.7 to 0.9 ns. The extra top costs no level, since the root drove one load
+  before.
+- After the tree is built and sized, the cells over the latest registers (within 0.25 ns of the latest) step up
+  their ladder (``clkbuf_4`` to ``clkbuf_8`` and ``clkbuf_16``, ``clkinv_8`` to ``clkinv_16``) while that
+  brings their latest register earlier. The latest register then sets the top of a window of 0.40 ns.
+- Early subtrees are brought into the window from the top down. At each level, from the quads and large gates
+  to the leaves, a subtree whose earliest register stands before the window gets a ``clkbuf_2`` ahead of its
+  cell, beside it, while its own latest register has room for the gain that its last buffer gave. The gains
+  are measured after each round. A subtree pushed past the top takes a larger first buffer (``clkbuf_4`` or
+  ``clkbuf_8``) or loses it. No register gets more than four such buffers, so none is more than ten cells
+  from the pin. The delay goes in as high in the tree as the window allows, which takes few cells: a whole
+  quad of early registers takes one or two buffers at its input.
+
+The clock stage balances on its estimates, and the ECO stage balances again in the same way on the extracted
+wires of the routed block (up to two rounds, each routed and extracted), since the estimates read the far
+subtrees up to 0.47 ns early (release 1.4's ``core_clock_quad_3``: 2.759 ns on the estimates, 3.226 ns
+extracted). Only buffers and inverters of the clock list are used (requirement 3). A ``clkbuf_2`` that drives
+one cell beside it switches about 10 fF, about 3 uW at 80 MHz and 1.8 V with its own internal power, so 60
+buffers add about 0.2 mW. Cells stepped up add a few more. The root's 510 um of wire, which the port's driver
+charged before, adds about 0.02 mW inside the block.
+
+The derived figures, at ss on sign-off's extraction, are these. The spread is the window, 0.40 ns, within the
+bound of 0.5 ns. The latest register, after the late cells step up and with the root at the pin, stands about
+0.45 ns earlier than release 1.4's 3.527 ns, near 3.1 ns, and the balanced registers stand between it and 0.40
+ns before it, most of them in the lower half, so the mean comes near 2.95 ns against the bound of 3.0 ns. The
+levels are six cells and up to four buffers, at most ten, with a mean near 6.3. Clock power stays near release
+1.4's 10.15 mW plus about 0.25 mW, within 10.4 mW. The source port's capture registers stand at the west edge,
+far from the root, among the later registers of the window, so the worst input path gains the 0.18 ns that its
+capture register stood before the mean, and setup is expected at about +1.2 ns, against release 1.4's +1.010 ns.
+The crossing registers are balanced by the AXI root's delay buffers as before, after the core tree's balance.
 
 Every ``s_axil_`` input and output is registered on ``axi_clk`` at the north pins, so the AXI port budget holds
 and only register-to-register paths cross between the clocks.
