@@ -324,6 +324,36 @@ proc stage_arrivals {stages} {
   return $arrivals
 }
 
+# one flop's branch, stage by stage: where each cell stands, the wire from the stage before, its fanout, the
+# wire's and the cell's delay and the arrival at its output
+proc print_branch {kind pin parts trunk_length port_at} {
+  set stages [branch $pin]
+  puts ""
+  puts [format "%-12s %s at %.3f ns, %d stages" "$kind flop" [get_full_name $pin] [arrival $pin] [llength $stages]]
+  puts [format "%-5s %-8s %-40s %-10s %8s %8s %7s %6s %6s %6s %7s" stage part cell master x y step fanout wire delay arrival]
+  set previous $port_at
+  set previous_arrival 0.0
+  set index 0
+  foreach stage $stages times [stage_arrivals $stages] {
+    lassign $stage cell input output
+    lassign $times in_arrival out_arrival
+    set at [centre $cell]
+    set part [lindex $parts [expr {$index < $trunk_length ? 0 : ($index < [llength $stages] - 1 ? 1 : 2)}]]
+    set fanout [llength [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+    incr index
+    puts [format "%-5d %-8s %-40s %-10s %8.2f %8.2f %7.1f %6d %6.3f %6.3f %7.3f" $index $part [get_full_name $cell] \
+      [short_master $cell] {*}$at [distance $previous $at] $fanout [expr {$in_arrival - $previous_arrival}] \
+      [expr {$out_arrival - $in_arrival}] $out_arrival]
+    set previous $at
+    set previous_arrival $out_arrival
+  }
+  set flop [get_cells -of_objects $pin]
+  set at [centre $flop]
+  puts [format "%-5s %-8s %-40s %-10s %8.2f %8.2f %7.1f %6s %6.3f %6s %7.3f" flop "" [get_full_name $flop] \
+    [short_master $flop] {*}$at [distance $previous $at] "" [expr {[arrival $pin] - $previous_arrival}] "" \
+    [arrival $pin]]
+}
+
 set core_flops $sinks(core_clk)
 set paths [lmap pin $core_flops {branch $pin}]
 set clock_port [$block findBTerm clk]
@@ -439,38 +469,59 @@ if {$core_flops ne "" && $clock_port ne "NULL" && [lsearch -exact [lmap stages $
       [expr {$wire($part) / $count}]]
   }
 
-  # the latest flop's branch, stage by stage
+  # the latest and the earliest flop's branch, stage by stage
   set latest [lindex $core_flops 0]
+  set earliest $latest
   foreach pin $core_flops {
     if {[arrival $pin] > [arrival $latest]} {
       set latest $pin
     }
+    if {[arrival $pin] < [arrival $earliest]} {
+      set earliest $pin
+    }
   }
-  set stages [branch $latest]
+  foreach kind {latest earliest} pin [list $latest $earliest] {
+    print_branch $kind $pin $parts $trunk_length $port_at
+  }
+
+  # With LEAVES given, one line for each cell that drives core flops: its flops' arrivals and the cells above it,
+  # for reading the tree leaf by leaf
+  if {[given LEAVES]} {
+    set leaves [dict create]
+    foreach stages $paths pin $core_flops {
+      dict lappend leaves [get_full_name [lindex $stages end 0]] [list [arrival $pin] $stages]
+    }
+    set stream [open $::env(LEAVES) w]
+    puts $stream "# leaf master x y flops min mean max input_arrival cells_above"
+    dict for {name entries} $leaves {
+      set times [lmap entry $entries {lindex $entry 0}]
+      set stages [lindex $entries 0 1]
+      set cell [get_cells $name]
+      puts $stream [format "%s %s %.2f %.2f %d %.4f %.4f %.4f %.4f %s" $name [short_master $cell] {*}[centre $cell] \
+        [llength $times] [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::max {*}$times] [lindex [stage_arrivals $stages] end 0] \
+        [join [lmap stage [lrange $stages 0 end-1] {get_full_name [lindex $stage 0]}] ,]]
+    }
+    close $stream
+    puts "leaves       [dict size $leaves] leaf cells written to $::env(LEAVES)"
+  }
+
+  # the flops under each cell of the stage after the trunk
+  set subtrees [dict create]
+  foreach stages $paths pin $core_flops {
+    set head [lindex $stages $trunk_length 0]
+    dict lappend subtrees [get_full_name $head] [arrival $pin]
+  }
   puts ""
-  puts [format "latest flop  %s at %.3f ns, %d stages" [get_full_name $latest] [arrival $latest] [llength $stages]]
-  puts [format "%-5s %-8s %-40s %-10s %8s %8s %7s %6s %6s %6s %7s" stage part cell master x y step fanout wire delay arrival]
-  set previous $port_at
-  set previous_arrival 0.0
-  set index 0
-  foreach stage $stages times [stage_arrivals $stages] {
-    lassign $stage cell input output
-    lassign $times in_arrival out_arrival
-    set at [centre $cell]
-    set part [lindex $parts [expr {$index < $trunk_length ? 0 : ($index < [llength $stages] - 1 ? 1 : 2)}]]
-    set fanout [llength [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
-    incr index
-    puts [format "%-5d %-8s %-40s %-10s %8.2f %8.2f %7.1f %6d %6.3f %6.3f %7.3f" $index $part [get_full_name $cell] \
-      [short_master $cell] {*}$at [distance $previous $at] $fanout [expr {$in_arrival - $previous_arrival}] \
-      [expr {$out_arrival - $in_arrival}] $out_arrival]
-    set previous $at
-    set previous_arrival $out_arrival
+  puts [format "%-40s %-10s %8s %8s %6s %7s %7s %7s" "subtree at stage [expr {$trunk_length + 1}]" master x y flops \
+    min mean max]
+  foreach name [lsort [dict keys $subtrees]] {
+    set times [dict get $subtrees $name]
+    set cell [get_cells $name]
+    puts [format "%-40s %-10s %8.2f %8.2f %6d %7.3f %7.3f %7.3f" $name [short_master $cell] {*}[centre $cell] \
+      [llength $times] [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+      [tcl::mathfunc::max {*}$times]]
   }
-  set flop [get_cells -of_objects $latest]
-  set at [centre $flop]
-  puts [format "%-5s %-8s %-40s %-10s %8.2f %8.2f %7.1f %6s %6.3f %6s %7.3f" flop "" [get_full_name $flop] \
-    [short_master $flop] {*}$at [distance $previous $at] "" [expr {[arrival $latest] - $previous_arrival}] "" \
-    [arrival $latest]]
 } else {
   puts ""
   puts "core tree    not traced: a core flop has no cell between it and the clk pin"
