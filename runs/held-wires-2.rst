@@ -136,6 +136,11 @@ Against release 1.4
      - 385 s
      - 500 s
 
+The three nets' capacitances in the last table row, and the coupling and neighbour figures below, were read
+from sign-off's SPEF and from the DEF with scratch scripts that were not committed and no longer exist, so they
+cannot be reproduced from the repository. The other figures come from the sign-off report and the project's
+checks.
+
 Where the tree still loses
 --------------------------
 
@@ -144,7 +149,7 @@ exactly as in release 1.3 but gains 0.033 pF there. Its coupling on sign-off's s
 66 fF with release 1.4's routing. The largest new partner, ``net22777`` (8.95 fF, a repair buffer's net from
 ``load_slew25659`` to ``u_reg_table.eco_09771``), runs about 300 um on met2 against that layer's preferred
 direction, directly under the trunk's met3 wire at y = 1135.94 um, where the held trunks and their widened
-bands leave no met3 track free (DEF read with a scratch script). The free router instead moved neighbouring
+bands leave no met3 track free (DEF read with a scratch script, not kept). The free router instead moved neighbouring
 wires, the trunk among them. Keeping new wires from running under a trunk was not tried: a blockage on met2
 under each trunk wire would also stop the met2 wires that only cross it.
 
