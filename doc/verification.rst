@@ -139,7 +139,9 @@ fails with one ``clock_report: FAIL`` line for each bound that the layout misses
 
 Both trees are traced from their pins. A load whose every output is in the clock network is a tree cell, so
 clock gates count as tree cells and levels, and every other load is a sink. Beside the timing figures and the
-latest flop's branch, the report prints the core tree's cells and masters by level (level 1 is driven by the
+branches of the latest and the earliest flop, stage by stage, the report prints the flops' earliest, mean and
+latest arrival under each cell of the stage after the trunk, and, with ``LEAVES`` set to a file name, writes one
+line for each leaf with its flops' arrivals and the cells above it. It also prints the core tree's cells and masters by level (level 1 is driven by the
 ``clk`` pin), the clock wire of each tree and of each core level, and the leaf fanout, which is the number of
 core flops that each last cell before a flop drives, as a histogram with its minimum, mean and maximum. Clock
 wire is the routed length in the DEF, or on an unrouted layout the length of the placement estimate's Steiner
