@@ -41,14 +41,76 @@ proc bounding_box {entries} {
     [tcl::mathfunc::max {*}$ys]]
 }
 
+# the macros' boxes grown by their halo, in um, which groups of the levels that keep off them must not overlap
+proc macro_keepouts {} {
+  global block dbu clock_keepout_halo
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] / $dbu - $clock_keepout_halo}] [expr {[$box yMin] / $dbu - $clock_keepout_halo}] \
+        [expr {[$box xMax] / $dbu + $clock_keepout_halo}] [expr {[$box yMax] / $dbu + $clock_keepout_halo}]]
+    }
+  }
+  return $boxes
+}
+
+# the keep-out boxes that a box overlaps
+proc overlapped_keepouts {left bottom right top} {
+  global clock_keepouts
+  set boxes {}
+  foreach box $clock_keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0} {
+      lappend boxes $box
+    }
+  }
+  return $boxes
+}
+
+# The cut along a macro's edge that splits the entries most evenly, as {axis coordinate}, or "" where no edge
+# of the overlapped macros parts them.
+proc macro_cut {entries boxes} {
+  set best ""
+  set best_balance -1
+  set count [llength $entries]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    foreach {axis at} [list 1 $x0 1 $x1 2 $y0 2 $y1] {
+      set below [llength [lmap entry $entries {expr {[lindex $entry $axis] < $at ? 1 : [continue]}}]]
+      set balance [expr {min($below, $count - $below)}]
+      if {$balance > $best_balance && $balance > 0} {
+        set best [list $axis $at]
+        set best_balance $balance
+      }
+    }
+  }
+  return $best
+}
+
 # Entries split across the longer side of their box until a group holds at most $size entries, its box
 # measures at most $span um in half perimeter and its load is at most $load pF. Each cut by count leaves the
-# first half a whole number of full groups, so that groups come out near $size.
-proc split_sinks {entries size span load} {
+# first half a whole number of full groups, so that groups come out near $size. With $keep_off, a group whose
+# box overlaps a macro's halo is first cut along that macro's edge, so that no group of the level straddles a
+# macro.
+proc split_sinks {entries size span load {keep_off 0}} {
   set count [llength $entries]
   lassign [bounding_box $entries] left bottom right top
   set width [expr {$right - $left}]
   set height [expr {$top - $bottom}]
+  set boxes {}
+  if {$keep_off && $count > 1} {
+    set boxes [overlapped_keepouts $left $bottom $right $top]
+  }
+  if {$boxes ne ""} {
+    set cut [macro_cut $entries $boxes]
+    if {$cut ne ""} {
+      lassign $cut axis at
+      set near [lmap entry $entries {expr {[lindex $entry $axis] < $at ? $entry : [continue]}}]
+      set far [lmap entry $entries {expr {[lindex $entry $axis] < $at ? [continue] : $entry}}]
+      return [concat [split_sinks $near $size $span $load $keep_off] [split_sinks $far $size $span $load $keep_off]]
+    }
+  }
   if {$count <= 1 || ($count <= $size && $width + $height <= $span && [group_load $entries] <= $load)} {
     return [list $entries]
   }
@@ -56,8 +118,22 @@ proc split_sinks {entries size span load} {
   set sorted [lsort -real -index $axis $entries]
   set groups [expr {max(2, int(ceil(double($count) / $size)))}]
   set cut [expr {max(1, int(round(double($count) * ($groups / 2) / $groups)))}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size $span $load] \
-    [split_sinks [lrange $sorted $cut end] $size $span $load]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size $span $load $keep_off] \
+    [split_sinks [lrange $sorted $cut end] $size $span $load $keep_off]]
+}
+
+# the nearest point to x y outside every keep-out box
+proc off_keepouts {x y} {
+  global clock_keepouts
+  foreach box $clock_keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x0 - 1.0}] $y [expr {$x - $x0}]] [list [expr {$x1 + 1.0}] $y [expr {$x1 - $x}]] \
+        [list $x [expr {$y0 - 1.0}] [expr {$y - $y0}]] [list $x [expr {$y1 + 1.0}] [expr {$y1 - $y}]]]
+      lassign [lindex [lsort -real -index 2 $moves] 0] x y
+    }
+  }
+  return [list $x $y]
 }
 
 # a driver at the centre of the group, its output on a new clock net to the group's pins
@@ -81,8 +157,9 @@ proc place_driver {master name group} {
   lassign [bounding_box $group] left bottom right top
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
-  set x [expr {round(($left + $right) / 2.0 * $dbu - $width / 2.0)}]
-  set y [expr {round(($bottom + $top) / 2.0 * $dbu - $height / 2.0)}]
+  lassign [off_keepouts [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]] centre_x centre_y
+  set x [expr {round($centre_x * $dbu - $width / 2.0)}]
+  set y [expr {round($centre_y * $dbu - $height / 2.0)}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return [sink_entry $input]
@@ -90,9 +167,9 @@ proc place_driver {master name group} {
 
 # one level of drivers over the entries, named TREE_LEVEL_N
 proc drive_level {tree level master size span load entries} {
-  global clock_tree_nets
+  global clock_tree_nets clock_keepout_levels
   set drivers {}
-  foreach group [split_sinks $entries $size $span $load] {
+  foreach group [split_sinks $entries $size $span $load [expr {$level in $clock_keepout_levels}]] {
     set names [dict get $clock_tree_nets $tree $level]
     set name ${tree}_${level}_[llength $names]
     dict set clock_tree_nets $tree $level [lappend names $name]
@@ -135,8 +212,7 @@ proc pull_toward_drivers {root_inst tree_masters} {
         continue
       }
       lassign [bounding_box $below] left bottom right top
-      set to_x [expr {min(max($x, $left), $right)}]
-      set to_y [expr {min(max($y, $bottom), $top)}]
+      lassign [off_keepouts [expr {min(max($x, $left), $right)}] [expr {min(max($y, $bottom), $top)}]] to_x to_y
       $inst setLocation [expr {round($to_x * $dbu - [[$inst getMaster] getWidth] / 2.0)}] \
         [expr {round($to_y * $dbu - [[$inst getMaster] getHeight] / 2.0)}]
       lappend queue $inst
@@ -164,7 +240,8 @@ proc drive_levels {tree levels entries} {
 # then stands among the loads of the tree's level named there, or of the root. The root at $root_at is the
 # port's only load.
 proc build_clock_tree {tree port levels gate_classes gate_masters root_master root_at} {
-  global block dbu clock_tree_nets
+  global block dbu clock_tree_nets clock_keepouts
+  set clock_keepouts [macro_keepouts]
   set names [lmap level $levels {lindex $level 0}]
   foreach name [concat $names root] {
     dict set clock_tree_nets $tree $name {}
@@ -218,8 +295,9 @@ proc build_clock_tree {tree port levels gate_classes gate_masters root_master ro
     }
     $gate swapMaster [[ord::get_db] findMaster [dict get $gate_masters [[$gate getMaster] getName]]]
     lassign [bounding_box $loads] left bottom right top
-    $gate setLocation [expr {round(($left + $right) / 2.0 * $dbu - [[$gate getMaster] getWidth] / 2.0)}] \
-      [expr {round(($bottom + $top) / 2.0 * $dbu - [[$gate getMaster] getHeight] / 2.0)}]
+    lassign [off_keepouts [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]] centre_x centre_y
+    $gate setLocation [expr {round($centre_x * $dbu - [[$gate getMaster] getWidth] / 2.0)}] \
+      [expr {round($centre_y * $dbu - [[$gate getMaster] getHeight] / 2.0)}]
     dict lappend joining $join [sink_entry $iterm]
   }
 

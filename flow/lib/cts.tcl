@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # clock trees
-# The core root stands at the band end of the channel that carries the clk pin, the AXI root among its
+# The core root stands above the clk pin or at the band end of its channel (clock settings), the AXI root among its
 # registers, where the delay buffers that balance the two trees go in later.
 source $flow_dir/lib/clock_tree.tcl
 
@@ -59,8 +59,10 @@ foreach inst [$block getInsts] {
   }
 }
 set pin_box [[$block findBTerm clk] getBBox]
+set core_root_y [expr {$clock_root_from eq "pin" ? ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu \
+  : double($macro_top) / $dbu}]
 set core_root_at [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
-  [expr {double($macro_top) / $dbu + $clock_root_offset}]]
+  [expr {$core_root_y + $clock_root_offset}]]
 set core_nets [build_clock_tree core_clock clk $clock_core_levels $clock_gate_classes $clock_gate_masters \
   $clock_root_buffer $core_root_at]
 set axi_nets [build_clock_tree axi_clock axi_clk $clock_axi_levels {} {} $clock_axi_root_buffer {}]
@@ -127,6 +129,28 @@ foreach master [lrange $clock_size_ladder 1 end] {
 }
 puts "cts: leaves and mid buffers stepped up: $resized"
 estimate_parasitics -placement
+
+# The core tree's subtrees brought into a window below its latest register on the estimates: the cells over
+# the latest registers step up, and early subtrees get delay buffers ahead of them from the top down. The ECO
+# stage balances them again on extraction.
+source $flow_dir/lib/clock_balance.tcl
+set core_pins [core_register_pins]
+lassign [core_arrival_summary $core_pins] early mean late
+puts [format "cts: core registers at %.3f to %.3f ns, mean %.3f, before balancing" $early $late $mean]
+report_extreme_branches $core_pins cts
+set resized [speed_late_subtrees $core_pins $clock_upsize_ladders $clock_late_reach]
+estimate_parasitics -placement
+lassign [core_arrival_summary $core_pins] early mean late
+puts [format "cts: %d cells over the latest registers stepped up, core registers at %.3f to %.3f ns, mean %.3f" \
+  $resized $early $late $mean]
+lassign [balance_subtrees $core_pins $clock_balance_window $late $clock_balance_buffer $clock_trim_buffers \
+  $clock_balance_most {estimate_parasitics -placement}] inserted removed
+detailed_placement
+estimate_parasitics -placement
+lassign [core_arrival_summary $core_pins] early mean late
+puts [format "cts: %d delay buffers in, %d out, core registers at %.3f to %.3f ns, mean %.3f" $inserted $removed \
+  $early $late $mean]
+report_extreme_branches $core_pins cts
 
 # The builder may leave the AXI tree far ahead of the core tree, while every path between them is timed in
 # one core period. Clock buffers at the AXI root then bring its registers to the core registers' mean arrival.

@@ -83,6 +83,15 @@ proc clock_offset {} {
   expr {[crossing_clock_arrival axi_clk slow] - [crossing_clock_arrival core_clk slow]}
 }
 
+proc clock_offset_fast {} {
+  expr {[crossing_clock_arrival axi_clk fast] - [crossing_clock_arrival core_clk fast]}
+}
+
+# the larger of the two corners' offsets
+proc crossing_gap {} {
+  expr {max(abs([clock_offset]), abs([clock_offset_fast]))}
+}
+
 proc balance_clock_roots {limit} {
   global clock_balance_buffer clock_trim_buffers
   set offset [clock_offset]
@@ -111,20 +120,21 @@ proc balance_clock_roots {limit} {
     return $count
   }
 
-  # Less than half a buffer apart: the first buffer takes the size that brings the trees closest. Its
-  # wires stay, so the extracted parasitics still hold.
-  set best [list [expr {abs($offset)}] [[$first getMaster] getName]]
+  # Less than half a buffer apart: the first buffer takes the size that brings the trees closest at ss and ff
+  # together, since the chain of small buffers and the core tree scale apart between the corners. Its wires
+  # stay, so the extracted parasitics still hold.
+  set best [list [crossing_gap] [[$first getMaster] getName]]
   foreach master $clock_trim_buffers {
     $first swapMaster [[ord::get_db] findMaster $master]
-    set trial [clock_offset]
-    if {abs($trial) < [lindex $best 0]} {
-      set best [list [expr {abs($trial)}] $master]
+    set trial [crossing_gap]
+    if {$trial < [lindex $best 0]} {
+      set best [list $trial $master]
     }
   }
   $first swapMaster [[ord::get_db] findMaster [lindex $best 1]]
   set ::clock_trimmed 1
-  puts [format "eco: trees %.3f ns apart at slow, first axi_clk root buffer now %s, %.3f ns apart" \
-    $offset [lindex $best 1] [clock_offset]]
+  puts [format "eco: trees %.3f ns apart at slow, first axi_clk root buffer now %s, %.3f ns apart at slow and %.3f at fast" \
+    $offset [lindex $best 1] [clock_offset] [clock_offset_fast]]
   return 0
 }
 
@@ -147,11 +157,63 @@ set antennas [check_antennas]
 set clock_offset [clock_offset]
 puts "eco: $slews slew, capacitance or fanout violations, $antennas antenna violations"
 puts [format "eco: axi_clk stands %.3f ns after core_clk at slow" $clock_offset]
+source $flow_dir/lib/clock_balance.tcl
+set core_pins [core_register_pins]
+lassign [core_arrival_summary $core_pins] early mean late
+set core_spread [expr {$late - $early}]
+puts [format "eco: core registers at %.3f to %.3f ns, mean %.3f, on extraction" $early $late $mean]
+report_extreme_branches $core_pins eco
+
+# only new and resized cells move; the rest stay locked while the new ones are legalised
+proc legalise_changed {masters} {
+  global block
+  set locked {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr changed
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return $changed
+}
 
 # Antenna repair adds diodes, repeaters and load gates to routed nets, whose slew is then repaired
 # on the new wires. Each round routes again, so the antennas are checked once more.
-if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $antennas > 0 || abs($clock_offset) > $clock_offset_limit} {
+if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $antennas > 0 || abs($clock_offset) > $clock_offset_limit
+    || $core_spread > $clock_balance_window + $clock_balance_tolerance} {
   remove_fillers
+
+  # The core tree balanced again on the extracted wires, as the clock stage balanced it on estimates, and
+  # routed and extracted after each round.
+  for {set round 0} {$round < $clock_balance_rounds && $core_spread > $clock_balance_window + $clock_balance_tolerance} \
+      {incr round} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    set resized [speed_late_subtrees $core_pins $clock_upsize_ladders $clock_late_reach]
+    lassign [core_arrival_summary $core_pins] early mean late
+    lassign [balance_subtrees $core_pins $clock_balance_window $late $clock_balance_buffer $clock_trim_buffers \
+      $clock_balance_most {}] inserted removed
+    set changed [legalise_changed $masters]
+    global_route -end_incremental
+    puts "eco: balance round $round, $resized cells stepped up, $inserted delay buffers in, $removed out, $changed cells new or resized"
+    set antennas [route_details $antenna_rounds]
+    extract_corners
+    lassign [core_arrival_summary $core_pins] early mean late
+    set core_spread [expr {$late - $early}]
+    puts [format "eco: balance round %d, core registers at %.3f to %.3f ns, mean %.3f, on extraction" $round $early $late $mean]
+    report_extreme_branches $core_pins eco
+  }
   set hold_cells [cell_list $tech_hold_cells]
   for {set round 0} {$round < $eco_rounds} {incr round} {
     set masters [dict create]

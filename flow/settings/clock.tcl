@@ -5,14 +5,17 @@
 # clock uninverted. A span or load of 100000 or 10 bounds nothing.
 set clock_root_buffer sky130_fd_sc_hd__clkinv_16
 set clock_axi_root_buffer sky130_fd_sc_hd__clkbuf_16
-# above the top edge of the south macro row, clear of its 10 um halo
-set clock_root_offset 18.0
+# The root stands clock_root_offset um above the clk pin (pin) or above the top edge of the south macro row
+# (band), at the pin's x. At the band end of the channel, the port's driver took 510 um of wire up the channel
+# and 0.31 ns of every register's arrival (release 1.4).
+set clock_root_from pin
+set clock_root_offset 15.0
 set clock_core_levels {
   {leaf sky130_fd_sc_hd__clkbuf_8 24 250 0.12}
   {mid sky130_fd_sc_hd__clkbuf_16 6 500 10}
   {branch sky130_fd_sc_hd__clkinv_8 4 1200 10}
-  {quad sky130_fd_sc_hd__clkinv_16 6 100000 10}
-  {top sky130_fd_sc_hd__clkinv_16 24 100000 10}
+  {quad sky130_fd_sc_hd__clkinv_16 4 100000 10}
+  {top sky130_fd_sc_hd__clkinv_16 8 100000 10}
 }
 set clock_axi_levels {
   {leaf sky130_fd_sc_hd__clkbuf_8 24 400 10}
@@ -32,6 +35,10 @@ set clock_gate_masters {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_4}
 # extraction (record release-1.3).
 set clock_size_ladder {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_sized_levels {leaf 0.20 mid 0.30}
+# Groups of these levels keep off the macros: a group whose box overlaps a macro or its halo is cut along the
+# macro's edge first. Drivers of every level stand off the macros and their halos.
+set clock_keepout_levels {leaf mid}
+set clock_keepout_halo 10.0
 # levels whose nets keep the spacing rule
 set clock_rule_levels {leaf mid branch quad top root}
 
@@ -41,5 +48,16 @@ set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_balance_limit 40
 # sizes that the first delay buffer may take to trim the offset of the trees on extracted wires
 set clock_trim_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+# Balancing after the tree (flow/lib/clock_balance.tcl): the ladders that cells over the latest registers step
+# up, for cells within reach ns of the latest; the window below the latest register that every subtree is
+# brought into; the most delay buffers on the way to a register, so that no register is more than ten cells
+# from the pin; the delay buffer is the AXI root's, and the trim sizes the same ladder as there
+set clock_upsize_ladders {
+  {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+}
+set clock_late_reach 0.25
+set clock_balance_window 0.40
+set clock_balance_most 4
 # setup margin, for repair after the tree and its report
 set clock_setup_margin 0.35

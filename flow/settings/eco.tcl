@@ -2,3 +2,7 @@
 set eco_rounds 3
 # largest lag of the AXI tree behind the core tree, in ns, before buffers come off its root
 set clock_offset_limit 0.05
+# rounds of the core tree's balancing on extraction, while the core registers spread over more than the clock
+# settings' window and this tolerance, in ns
+set clock_balance_rounds 2
+set clock_balance_tolerance 0.05
