@@ -260,6 +260,70 @@ fixes given here. The figures of the built tree are those of record clock-tree-1
      - None
      - The clock report (levels)
 
+Balance of the core tree
+------------------------
+
+The plan for release 1.5's core tree in *Specification*, section Balance of the core tree, was reviewed by one
+reviewer who had no part in it and had only the requirements and the plan, with the kit's Liberty for numbers.
+The reviewer worked the latest and the earliest leaf of the plan, a gated branch, the crossing registers at ss
+and ff, an SRAM clock pin and a balancing buffer's slew and power, and reported B1 to B5. The plan as specified
+carries the fixes given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - B1
+     - The plan bounded a leaf's slew at ss at 0.22 ns in its table and at 0.20 ns in its text. A ``clkbuf_16``
+       leaf at 0.12 pF passes 0.22 ns and reaches 0.143 ns at tt at a register 250 um away, and 0.154 ns with
+       15% more wire on extraction, over sign-off's 0.15 ns clock slew limit.
+     - moderate
+     - The bound is the clock settings' 0.20 ns, stated once. The reviewer's 0.19 ns and 0.105 pF were not
+       taken, and the ECO stage does not read register pins at tt. With 0.20 ns, release 1.3's registers reached
+       0.143 ns at tt on extraction.
+     - Sign-off's clocks check (register clock pins at tt) on the release run
+   * - B2
+     - The plan's clock power, 10.15 mW and about 0.25 mW, lands on the 10.4 mW bound, and costed item by item
+       the changes that it names come to 10.411 mW before the leaves and mid buffers that the macro cut adds.
+     - moderate
+     - None in the design. The figure is measured on the routed block with sign-off's typical extraction and
+       the workload's activity, and the bound is judged there.
+     - The clock report's power bound on the release run
+   * - B3
+     - The ECO stage balanced the two trees' crossing registers at ss only. A ``clkbuf_2`` chain scales by 0.37
+       from ss to ff and the core tree's stages by 0.42 to 1.0, so the offset at ff can land between 0.078 and
+       0.114 ns against the 0.1 ns bound.
+     - moderate
+     - The first delay buffer of the AXI chain now takes the size that brings the trees closest at ss and ff
+       together, measured on both corners' extraction.
+     - The clock report's crossing at ff on sign-off's fast extraction, release run
+   * - B4
+     - The plan credited the root's move to the pin with 0.17 ns, where the cells' tables give about 0.05 ns,
+       since the root's own edge slows.
+     - minor
+     - The plan gives the 0.17 ns measured on the tree stage's estimates (mean before balancing 3.015 against
+       2.846 ns) beside the tables' 0.05 ns.
+     - Record clock-tree-2, designs 9 and 10
+   * - B5
+     - The top level's fan-out was given two ways, up to 8 quads beside the 11 gates in the table and two tops
+       of up to 8 loads in the text. With 11 gates, two tops hold at most five quads.
+     - minor
+     - The top level is grouped like the others and takes as many inverters as its loads need, two for the 16
+       loads of this build.
+     - The clock stage log (``core_nets top 2 nets``)
+
+The reviewer also worked these cases and found that they held: the latest leaf north of A0 gets no delay buffer
+and comes to about 2.98 ns with its cells stepped up; the earliest leaf needs two or three buffers and stays
+within ten cells; a delay buffer ahead of a large gate moves the enable's capture later and leaves its enable
+about 8.5 ns; an SRAM clock pin stays at or under 0.094 ns at ss; a ``clkbuf_2`` beside a ``clkinv_16`` takes
+0.44 to 0.52 ns with a 0.31 ns edge and about 3 uW; the mean lands 0.17 to 0.23 ns under the latest register;
+and the levels stay at most ten with a mean near 6.5.
+
 Engineering change: background value
 ------------------------------------
 

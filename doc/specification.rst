@@ -251,8 +251,8 @@ driver to the nearest free site.
      - ``clkinv_16``
      - the two top inverters
    * - top
-     - ``clkinv_16``
-     - up to 8 of the quad inverters and the 11 clock gates of 200 registers or more
+     - ``clkinv_16``, as many as the level's loads need (two)
+     - up to 8 loads each, among the quad inverters and the 11 clock gates of 200 registers or more
    * - quad
      - ``clkinv_16``
      - up to 4 branch inverters
@@ -263,7 +263,7 @@ driver to the nearest free site.
      - ``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16``, the smallest with a slew at ss within 0.30 ns
      - up to 6 leaves or SRAM clock buffers within 500 um
    * - leaf
-     - ``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16``, the smallest with a slew at ss within 0.22 ns
+     - ``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16``, the smallest with a slew at ss within 0.20 ns
      - up to 24 registers within 250 um and 0.12 pF
 
 The ``clk`` pin stands in the 60 um channel between S1 and S2. The root inverter stands 15 um above the pin and
@@ -305,7 +305,8 @@ The AXI tree has seven ``clkbuf_8`` leaves of up to 24 registers under a ``clkbu
 small and early, so a chain of ``clkbuf_2`` delay buffers at its root brings the mean clock arrival of its crossing
 registers to that of the core crossing registers. The tree step sets the chain's length on placement estimates.
 The ECO stage measures the two means at ss on extracted wires in every round, removes or adds buffers while they
-stand more than 0.05 ns apart, and then trims the first buffer's size. The clock report holds them within 0.1 ns,
+stand more than 0.05 ns apart, and then gives the first buffer the size that brings the trees closest at ss and ff
+together, since the chain of small buffers and the core tree scale apart between the corners. The clock report holds them within 0.1 ns,
 the pins' own limit. About 14 delay buffers balance the trees, which puts the AXI registers about 16 cells from
 their pin and costs under 0.05 mW.
 
@@ -370,11 +371,14 @@ The tree of release 1.5 keeps the levels and cells above and changes five things
   point outside it, so that drivers stand in the channels. Branch and quad groups still span macros, and their
   wires run through the channels between them.
 - The root inverter stands 15 um above the ``clk`` pin. The root then drives the 510 um up the channel, where
-  the port's driver did, which takes about 0.17 ns off every register on the tree stage's estimates.
+  the port's driver did. On the tree stage's estimates this took 0.17 ns off every register (the mean before
+  balancing fell from 3.015 to 2.846 ns, record clock-tree-2), where the cells' tables alone give about
+  0.05 ns, since the root's own edge slows.
 - The top level has two inverters of up to 8 loads each instead of one of 15, and a quad drives up to 4
   branches instead of 6. The single top drove 1.9 mm of wire and its far loads saw a slow edge, and a quad of
-  five or six far branches took 0.7 to 0.9 ns. The extra top costs no level, since the root drove one load
-  before.
+  five or six far branches took 0.7 to 0.9 ns. The top level is grouped like the others, so it takes as many
+  inverters as its loads need: with 20 branches there are five quads, and with the 11 large gates 16 loads on
+  two tops. The extra top costs no level, since the root drove one load before.
 - After the tree is built and sized, the cells over the latest registers (within 0.25 ns of the latest) step up
   their ladder (``clkbuf_4`` to ``clkbuf_8`` and ``clkbuf_16``, ``clkinv_8`` to ``clkinv_16``) while that
   brings their latest register earlier. The latest register then sets the top of a window of 0.40 ns.
