@@ -229,7 +229,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $antennas > 0 || abs($c
       repair_design
     }
     if {$round == 0 || $setup_slack < 0 || $hold_slack < 0} {
-      repair_timing -setup -setup_margin $setup_margin
+      repair_timing -setup -setup_margin $eco_setup_margin
       unset_dont_use $hold_cells
       repair_timing -hold -hold_margin $hold_margin
       set_dont_use $hold_cells

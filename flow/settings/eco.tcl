@@ -6,3 +6,7 @@ set clock_offset_limit 0.05
 # settings' window and this tolerance, in ns
 set clock_balance_rounds 2
 set clock_balance_tolerance 0.05
+# Setup margin of the first round's repair. The tree's balance on extraction moves clock arrivals after the
+# route stage's repair, and release 1.5's first trial ended with the register table's read path at +0.834 ns,
+# six endpoints under 1.2 ns and every other over it.
+set eco_setup_margin 1.2
