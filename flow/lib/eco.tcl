@@ -157,11 +157,15 @@ set antennas [check_antennas]
 set clock_offset [clock_offset]
 puts "eco: $slews slew, capacitance or fanout violations, $antennas antenna violations"
 puts [format "eco: axi_clk stands %.3f ns after core_clk at slow" $clock_offset]
+source $flow_dir/lib/clock_tree.tcl
 source $flow_dir/lib/clock_balance.tcl
+source $flow_dir/lib/clock_split.tcl
 set core_pins [core_register_pins]
 lassign [core_arrival_summary $core_pins] early mean late
 set core_spread [expr {$late - $early}]
-puts [format "eco: core registers at %.3f to %.3f ns, mean %.3f, on extraction" $early $late $mean]
+set split_leaves [slow_leaves $core_pins $clock_leaf_slew_limit]
+puts [format "eco: core registers at %.3f to %.3f ns, mean %.3f, on extraction, %d leaves over %.3f ns at a register" \
+  $early $late $mean [llength $split_leaves] $clock_leaf_slew_limit]
 report_extreme_branches $core_pins eco
 
 # only new and resized cells move; the rest stay locked while the new ones are legalised
@@ -188,30 +192,36 @@ proc legalise_changed {masters} {
 # Antenna repair adds diodes, repeaters and load gates to routed nets, whose slew is then repaired
 # on the new wires. Each round routes again, so the antennas are checked once more.
 if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $antennas > 0 || abs($clock_offset) > $clock_offset_limit
-    || $core_spread > $clock_balance_window + $clock_balance_tolerance} {
+    || $core_spread > $clock_balance_window + $clock_balance_tolerance || $split_leaves ne ""} {
   remove_fillers
 
   # The core tree balanced again on the extracted wires, as the clock stage balanced it on estimates, and
   # routed and extracted after each round.
-  for {set round 0} {$round < $clock_balance_rounds && $core_spread > $clock_balance_window + $clock_balance_tolerance} \
-      {incr round} {
+  # Leaves over the register pins' slew limit are split first.
+  for {set round 0} {$round < $clock_balance_rounds
+      && ($core_spread > $clock_balance_window + $clock_balance_tolerance || $split_leaves ne "")} {incr round} {
     set masters [dict create]
     foreach inst [$block getInsts] {
       dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
+    foreach leaf $split_leaves {
+      split_leaf $leaf
+    }
     set resized [speed_late_subtrees $core_pins $clock_upsize_ladders $clock_late_reach]
     lassign [core_arrival_summary $core_pins] early mean late
     lassign [balance_subtrees $core_pins $clock_balance_window $late $clock_balance_buffer $clock_trim_buffers \
       $clock_balance_most {}] inserted removed
     set changed [legalise_changed $masters]
     global_route -end_incremental
-    puts "eco: balance round $round, $resized cells stepped up, $inserted delay buffers in, $removed out, $changed cells new or resized"
+    puts "eco: balance round $round, [llength $split_leaves] leaves split, $resized cells stepped up, $inserted delay buffers in, $removed out, $changed cells new or resized"
     set antennas [route_details $antenna_rounds]
     extract_corners
     lassign [core_arrival_summary $core_pins] early mean late
     set core_spread [expr {$late - $early}]
-    puts [format "eco: balance round %d, core registers at %.3f to %.3f ns, mean %.3f, on extraction" $round $early $late $mean]
+    set split_leaves [slow_leaves $core_pins $clock_leaf_slew_limit]
+    puts [format "eco: balance round %d, core registers at %.3f to %.3f ns, mean %.3f, on extraction, %d leaves over %.3f ns" \
+      $round $early $late $mean [llength $split_leaves] $clock_leaf_slew_limit]
     report_extreme_branches $core_pins eco
   }
   set hold_cells [cell_list $tech_hold_cells]
