@@ -75,7 +75,7 @@ $(RESULTS)/route/$(DESIGN).odb: $(RESULTS)/route/inputs.sha256
 # timing eco on the routed block
 ECO_SCRIPTS := flow/settings/common.tcl flow/settings/scan.tcl flow/settings/clock.tcl flow/settings/repair.tcl \
   flow/settings/route.tcl flow/settings/eco.tcl flow/lib/corners.tcl flow/lib/hooks.tcl $(LAYOUT_HOOKS) flow/lib/eco.tcl \
-  flow/lib/clock_balance.tcl \
+  flow/lib/clock_tree.tcl flow/lib/clock_balance.tcl flow/lib/clock_split.tcl \
   flow/lib/extraction.tcl flow/lib/extract.tcl
 
 $(RESULTS)/eco/inputs.sha256: FORCE $(RESULTS)/route/$(DESIGN).odb $(SDC) $(TECH_FILES) $(ECO_SCRIPTS)
