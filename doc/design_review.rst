@@ -284,9 +284,10 @@ carries the fixes given here.
        15% more wire on extraction, over sign-off's 0.15 ns clock slew limit.
      - moderate
      - The bound is the clock settings' 0.20 ns, stated once. The reviewer's 0.19 ns and 0.105 pF were not
-       taken, and the ECO stage does not read register pins at tt. With 0.20 ns, release 1.3's registers reached
-       0.143 ns at tt on extraction.
-     - Sign-off's clocks check (register clock pins at tt) on the release run
+       taken. The first whole run of the new tree then failed sign-off's clocks check with 23 register pins over
+       0.15 ns at tt (up to 0.164 ns), behind ``clkbuf_16`` leaves. The ECO stage now splits a leaf whose
+       register pins pass 0.23 ns at ss on its extraction, which no leaf over 0.15 ns at tt stayed under.
+     - Sign-off's clocks check (register clock pins at tt), record clock-tree-2 and the release run
    * - B2
      - The plan's clock power, 10.15 mW and about 0.25 mW, lands on the 10.4 mW bound, and costed item by item
        the changes that it names come to 10.411 mW before the leaves and mid buffers that the macro cut adds.

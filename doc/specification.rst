@@ -393,7 +393,13 @@ The tree of release 1.5 keeps the levels and cells above and changes five things
 The clock stage balances on its estimates, and the ECO stage balances again in the same way on the extracted
 wires of the routed block (up to two rounds, each routed and extracted), since the estimates read the far
 subtrees up to 0.47 ns early (release 1.4's ``core_clock_quad_3``: 2.759 ns on the estimates, 3.226 ns
-extracted). Only buffers and inverters of the clock list are used (requirement 3). A ``clkbuf_2`` that drives
+extracted). In each of those rounds, a leaf whose register clock pins pass 0.23 ns at ss is first split in two:
+a second buffer of its size, on the same input net, takes the registers beyond the median across the longer
+side of their box. Sign-off holds register clock pins to 0.15 ns at typical, and in the first whole run of this
+tree the leaves behind the angle gates reached 0.164 ns there (0.263 ns at ss), with their drivers already at
+``clkbuf_16``. Every leaf over 0.15 ns at typical was over 0.24 ns at ss. The ECO stage's first repair round
+then repairs setup to a margin of 1.2 ns, since the balance moves clock arrivals after the route stage's
+repair. Only buffers and inverters of the clock list are used (requirement 3). A ``clkbuf_2`` that drives
 one cell beside it switches about 10 fF, about 3 uW at 80 MHz and 1.8 V with its own internal power, so 60
 buffers add about 0.2 mW. Cells stepped up add a few more. The root's 510 um of wire, which the port's driver
 charged before, adds about 0.02 mW inside the block.

@@ -5,8 +5,8 @@ Each row is one run of the flow on the full design. Setup is the worst slack at 
 (ss_100C_1v60) in the functional mode and hold the worst at the fast corner (ff_n40C_1v95). A record of
 each run that decided something stands beside this table. Overflow is counted against the routing tracks;
 global routing also keeps a reserve by layer adjustments, which some tiles exceed. ``runs/signoff.csv`` holds
-the figures of runs release-1.3 (configuration ``compounder``) and release-1.4 (``compounder_background``),
-written by sign-off's record option.
+the figures of run clock-tree-2's second whole run (configuration ``compounder``, commit ``8ef00f4``) and of
+release-1.4 (``compounder_background``), written by sign-off's record option.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +307,66 @@ written by sign-off's record option.
      - 0
      - 0.471
      - held-wires-2
+   * - clock-tree-2, design 7
+     - ``ce45971`` (release 1.3's tree on the merged RTL)
+     - ECO stage, clock report on its extraction: spread 1.743 ns, mean 3.236 ns
+     - +0.403
+     - 0
+     - +0.102
+     - not read
+     - 0
+     - not read
+     - clock-tree-2
+   * - clock-tree-2, design 8
+     - the code of ``a340554`` with release 1.3's root, top and quad settings and no balance (groups off the
+       macros)
+     - ECO stage: spread 1.041 ns, mean 3.039 ns
+     - +1.149
+     - 0
+     - +0.101
+     - not read
+     - 1,379 after the ECO stage's detailed route
+     - not read
+     - clock-tree-2
+   * - clock-tree-2, design 11
+     - ``a340554`` (the ECO stage's setup margin not yet raised)
+     - ECO stage: spread 0.437 ns, mean 2.842 ns
+     - +0.834
+     - 0
+     - +0.100
+     - not read
+     - 0
+     - not read
+     - clock-tree-2
+   * - clock-tree-2, first whole run
+     - ``8e443f8``
+     - whole sign-off stopped during DRC after the clocks check failed (23 register clock pins over 0.15 ns at
+       tt); record not kept
+     - +1.237 (ECO stage)
+     - 0
+     - +0.100 (ECO stage)
+     - not read
+     - not run
+     - not read
+     - clock-tree-2
+   * - clock-tree-2, leaves split above 0.21 ns
+     - ``93588a7``
+     - whole sign-off stopped after routing (1,502 shorts) and LVS failed
+     - +1.257 (ECO stage)
+     - 0
+     - +0.113 (ECO stage)
+     - not read
+     - 2,011 after the ECO stage's detailed route
+     - not read
+     - clock-tree-2
+   * - clock-tree-2, second whole run
+     - ``8ef00f4``
+     - SIGNOFF PASS of ``compounder`` with ``--record``; own checks fail on clock power, stage margins and layer
+       capacitance
+     - +1.282
+     - 0
+     - +0.121
+     - not read
+     - 0
+     - 0.467
+     - clock-tree-2
