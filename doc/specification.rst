@@ -379,9 +379,16 @@ The tree of release 1.5 keeps the levels and cells above and changes five things
   five or six far branches took 0.7 to 0.9 ns. The top level is grouped like the others, so it takes as many
   inverters as its loads need: with 20 branches there are five quads, and with the 11 large gates 16 loads on
   two tops. The extra top costs no level, since the root drove one load before.
-- After the tree is built and sized, the cells over the latest registers (within 0.25 ns of the latest) step up
+- After the tree is built and sized, the cells over the latest registers (within 0.05 ns of the latest) step up
   their ladder (``clkbuf_4`` to ``clkbuf_8`` and ``clkbuf_16``, ``clkinv_8`` to ``clkinv_16``) while that
   brings their latest register earlier. The latest register then sets the top of a window of 0.40 ns.
+- Every other tree cell, from the leaves up, then steps down its ladder while its latest register stays at or
+  before the top and the slew at its loads stays within bounds at ss: 0.20 ns at register and clock gate pins
+  and 0.30 ns at other tree inputs on the clock stage's estimates, and 0.22 ns and 0.30 ns on the ECO stage's
+  extraction, which no leaf over 0.14 ns at typical met. A ``clkbuf_16`` takes about 2 uW more than a
+  ``clkbuf_8`` at typical, and only the latest subtrees move the spread. In the first whole run of this tree,
+  with step-ups within 0.25 ns of the latest and no step-down, 139 cells stepped up and the clock power was
+  10.648 mW, over its bound.
 - Early subtrees are brought into the window from the top down. At each level, from the quads and large gates
   to the leaves, a subtree whose earliest register stands before the window gets a ``clkbuf_2`` ahead of its
   cell, beside it, while its own latest register has room for the gain that its last buffer gave. The gains
@@ -391,7 +398,7 @@ The tree of release 1.5 keeps the levels and cells above and changes five things
   quad of early registers takes one or two buffers at its input.
 
 The clock stage balances on its estimates, and the ECO stage balances again in the same way on the extracted
-wires of the routed block (up to two rounds, each routed and extracted), since the estimates read the far
+wires of the routed block (one or two rounds, each routed and extracted), since the estimates read the far
 subtrees up to 0.47 ns early (release 1.4's ``core_clock_quad_3``: 2.759 ns on the estimates, 3.226 ns
 extracted). In each of those rounds, a leaf whose register clock pins pass 0.23 ns at ss is first split in two:
 a second buffer of its size, on the same input net, takes the registers beyond the median across the longer
@@ -808,7 +815,7 @@ trunks, which was not tried, and once a whole sign-off run of it meets the relea
    take its scan enable.
 #. Design-rule, setup and hold repair run with every start cell and every net outside the change held
    (dont_touch), clock nets included, once on placement estimates and once on global routes with the routing
-   stage's setup margin of 0.25 ns.
+   stage's report margin of 0.15 ns.
 #. Only the new nets and the nets whose pins changed lose their wires and are routed again, with antenna
    repair on the new wires. The detailed router also moves wires of neighbouring nets to make way, clock nets
    among them, and holding them under dont_touch does not keep them in place, so those nets count as rerouted

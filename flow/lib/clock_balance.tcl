@@ -128,6 +128,63 @@ proc speed_late_subtrees {pins ladders reach} {
   return $resized
 }
 
+# the worst slew at a driver's loads, late at the slow corner, and whether any load is a register's or a
+# clock gate's clock pin
+proc load_slew {inst} {
+  set output [sta::find_pin [string map {\\ ""} [$inst getName]]/[expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+  set worst 0.0
+  set clock_pins 0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    if {[get_property [get_property $pin liberty_port] is_clock]} {
+      set clock_pins 1
+    }
+  }
+  return [list $worst $clock_pins]
+}
+
+# Power: from the leaves up, each tree cell steps down its ladder while its latest register stays at or before
+# $top and the slew at its loads within $pin_bound where they are clock pins, else $inner_bound. A step-up
+# that set no latest register is taken back this way, and an early subtree moves toward the window for free.
+# Returns the number of cells resized.
+proc slow_early_subtrees {pins ladders top pin_bound inner_bound} {
+  global block
+  set branches [register_branches $pins]
+  set below [subtrees $branches]
+  set depth [dict create]
+  foreach cells $branches {
+    set level 0
+    foreach cell $cells {
+      incr level
+      dict set depth [$cell getName] $level
+    }
+  }
+  set resized 0
+  foreach item [lsort -integer -decreasing -index 1 [lmap {name level} $depth {list $name $level}]] {
+    set inst [$block findInst [lindex $item 0]]
+    set ladder ""
+    foreach candidate $ladders {
+      if {[[$inst getMaster] getName] in $candidate} {
+        set ladder $candidate
+      }
+    }
+    if {$ladder eq ""} continue
+    set under [lmap index [dict get $below [$inst getName]] {lindex $pins $index}]
+    while {[set at [lsearch -exact $ladder [[$inst getMaster] getName]]] > 0} {
+      set before [lindex $ladder $at]
+      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$at - 1}]]]
+      lassign [load_slew $inst] slew clock_pins
+      set bound [expr {$clock_pins ? $pin_bound : $inner_bound}]
+      if {$slew > $bound || [tcl::mathfunc::max {*}[register_arrivals $under]] > $top} {
+        $inst swapMaster [[ord::get_db] findMaster $before]
+        break
+      }
+      incr resized
+    }
+  }
+  return $resized
+}
+
 # the mean delay of the delay buffers that this step put in, input to output, late at the slow corner
 proc delay_buffer_step {default} {
   set total 0.0

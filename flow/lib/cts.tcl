@@ -131,8 +131,9 @@ puts "cts: leaves and mid buffers stepped up: $resized"
 estimate_parasitics -placement
 
 # The core tree's subtrees brought into a window below its latest register on the estimates: the cells over
-# the latest registers step up, and early subtrees get delay buffers ahead of them from the top down. The ECO
-# stage balances them again on extraction.
+# the latest registers step up, the others step down as far as that latest register and their slew allow,
+# and early subtrees get delay buffers ahead of them from the top down. The ECO stage balances them again on
+# extraction.
 source $flow_dir/lib/clock_balance.tcl
 set core_pins [core_register_pins]
 lassign [core_arrival_summary $core_pins] early mean late
@@ -141,8 +142,11 @@ report_extreme_branches $core_pins cts
 set resized [speed_late_subtrees $core_pins $clock_upsize_ladders $clock_late_reach]
 estimate_parasitics -placement
 lassign [core_arrival_summary $core_pins] early mean late
-puts [format "cts: %d cells over the latest registers stepped up, core registers at %.3f to %.3f ns, mean %.3f" \
-  $resized $early $late $mean]
+set slowed [slow_early_subtrees $core_pins $clock_upsize_ladders $late {*}$clock_recover_slew]
+estimate_parasitics -placement
+lassign [core_arrival_summary $core_pins] early mean late
+puts [format "cts: %d cells over the latest registers stepped up, %d others down, core registers at %.3f to %.3f ns, mean %.3f" \
+  $resized $slowed $early $late $mean]
 lassign [balance_subtrees $core_pins $clock_balance_window $late $clock_balance_buffer $clock_trim_buffers \
   $clock_balance_most {estimate_parasitics -placement}] inserted removed
 detailed_placement
@@ -178,7 +182,7 @@ report_clock_skew -digits 3
 
 # timing repair
 repair_design
-repair_timing -setup -setup_margin $clock_setup_margin
+repair_timing -setup -setup_margin $clock_repair_margin
 set hold_cells [cell_list $tech_hold_cells]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

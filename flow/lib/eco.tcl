@@ -196,10 +196,10 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $antennas > 0 || abs($c
   remove_fillers
 
   # The core tree balanced again on the extracted wires, as the clock stage balanced it on estimates, and
-  # routed and extracted after each round.
-  # Leaves over the register pins' slew limit are split first.
-  for {set round 0} {$round < $clock_balance_rounds
-      && ($core_spread > $clock_balance_window + $clock_balance_tolerance || $split_leaves ne "")} {incr round} {
+  # routed and extracted after each round. Leaves over the register pins' slew limit are split first. The
+  # first round always runs, since the cells' step-down for power is judged on extraction only here.
+  for {set round 0} {$round < $clock_balance_rounds && ($round == 0
+      || $core_spread > $clock_balance_window + $clock_balance_tolerance || $split_leaves ne "")} {incr round} {
     set masters [dict create]
     foreach inst [$block getInsts] {
       dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -210,11 +210,12 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $antennas > 0 || abs($c
     }
     set resized [speed_late_subtrees $core_pins $clock_upsize_ladders $clock_late_reach]
     lassign [core_arrival_summary $core_pins] early mean late
+    set slowed [slow_early_subtrees $core_pins $clock_upsize_ladders $late {*}$eco_recover_slew]
     lassign [balance_subtrees $core_pins $clock_balance_window $late $clock_balance_buffer $clock_trim_buffers \
       $clock_balance_most {}] inserted removed
     set changed [legalise_changed $masters]
     global_route -end_incremental
-    puts "eco: balance round $round, [llength $split_leaves] leaves split, $resized cells stepped up, $inserted delay buffers in, $removed out, $changed cells new or resized"
+    puts "eco: balance round $round, [llength $split_leaves] leaves split, $resized cells stepped up, $slowed down, $inserted delay buffers in, $removed out, $changed cells new or resized"
     set antennas [route_details $antenna_rounds]
     extract_corners
     lassign [core_arrival_summary $core_pins] early mean late

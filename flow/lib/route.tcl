@@ -87,7 +87,7 @@ report_stage global_route
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_repair_margin
 set hold_cells [cell_list $tech_hold_cells]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

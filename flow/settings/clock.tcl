@@ -49,15 +49,21 @@ set clock_balance_limit 40
 # sizes that the first delay buffer may take to trim the offset of the trees on extracted wires
 set clock_trim_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 # Balancing after the tree (flow/lib/clock_balance.tcl): the ladders that cells over the latest registers step
-# up, for cells within reach ns of the latest; the window below the latest register that every subtree is
+# up, for cells within reach ns of the latest (a clkbuf_16 takes about 2 uW more than a clkbuf_8 at typical,
+# and only the subtrees of the latest registers move the spread); the window below the latest register that every subtree is
 # brought into; the most delay buffers on the way to a register, so that no register is more than ten cells
 # from the pin; the delay buffer is the AXI root's, and the trim sizes the same ladder as there
 set clock_upsize_ladders {
   {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
   {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 }
-set clock_late_reach 0.25
+set clock_late_reach 0.05
+# Bounds of the step-down for power, at ss: the slew at register and clock gate clock pins, and at other tree
+# cells' inputs. In the clock stage they are the sizing's bounds of leaves and mid buffers on the estimates.
+set clock_recover_slew {0.20 0.30}
 set clock_balance_window 0.40
 set clock_balance_most 4
-# setup margin, for repair after the tree and its report
-set clock_setup_margin 0.35
+# Setup margin of the repair after the tree, and the stage's own margin in its report, set as placement's:
+# with release 1.5's tree the stage reads 1.548 ns and a trial's final was 1.752 ns.
+set clock_repair_margin 0.35
+set clock_setup_margin 0.0

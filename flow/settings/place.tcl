@@ -10,8 +10,7 @@ set region_density 0.5
 set place_density 0.45
 set placed_utilization_max 54
 # Setup margin, taken off the placement's slack in its report. Placement repairs no setup, so its worst path
-# is a lane's z interpolation at synthesis sizes, which the tree stage's repair sizes up by about 1 ns. The
-# routed block's worst path is instead the source port's input path, which placement times on ideal clocks.
-# The margin is set as for the other stages, to the stage's slack less the final slack plus 0.2 ns. With the
-# tree of release 1.3 the final slack is about 1.01 ns and placement reads 0.96 ns before its margin.
-set place_setup_margin 0.15
+# is the accumulator's write data or a lane's interpolation at synthesis sizes, which later repairs size up,
+# while the final's worst is the source port's input path. The margin is the stage's slack less the final
+# slack plus 0.2 ns: with release 1.5's tree placement reads 0.715 ns and a trial's final was 1.752 ns.
+set place_setup_margin -0.85

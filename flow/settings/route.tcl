@@ -16,5 +16,9 @@ set rule_net_layers {}
 set antenna_ratio_margin 20
 set antenna_rounds 4
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-# setup margin, for repair on global routes and its report
-set route_setup_margin 0.25
+# Setup margin of the repair on global routes, and the stage's own margin in its report. The repair aims at
+# the ECO stage's first-round margin, since repair_design's buffers on the reset nets left the recovery paths
+# at +0.715 ns here while the rest stood at +1.233 ns. The report's margin is set as placement's: with the
+# repair the stage reads 1.701 ns and a trial's final was 1.752 ns.
+set route_repair_margin 1.2
+set route_setup_margin 0.15
