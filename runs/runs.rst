@@ -370,3 +370,23 @@ release-1.4 (``compounder_background``), written by sign-off's record option.
      - 0
      - 0.467
      - clock-tree-2
+   * - clock-tree-3, design 12
+     - ``d941e38`` with the stage margins of ``2408fcf``
+     - ECO stage
+     - +1.752 (ECO stage)
+     - 0
+     - +0.090 (ECO stage)
+     - not read
+     - 0 after the ECO stage's detailed route
+     - not read
+     - clock-tree-3
+   * - clock-tree-3, design 13
+     - as design 12, step-ups within 0.25 ns
+     - ECO stage
+     - +1.567 (ECO stage)
+     - 0
+     - +0.119 (ECO stage)
+     - not read
+     - 0 after the ECO stage's detailed route
+     - not read
+     - clock-tree-3
