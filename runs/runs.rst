@@ -5,8 +5,8 @@ Each row is one run of the flow on the full design. Setup is the worst slack at 
 (ss_100C_1v60) in the functional mode and hold the worst at the fast corner (ff_n40C_1v95). A record of
 each run that decided something stands beside this table. Overflow is counted against the routing tracks;
 global routing also keeps a reserve by layer adjustments, which some tiles exceed. ``runs/signoff.csv`` holds
-the figures of run clock-tree-2's second whole run (configuration ``compounder``, commit ``8ef00f4``) and of
-release-1.4 (``compounder_background``), written by sign-off's record option.
+the figures of run signoff-3 (configuration ``compounder``, commit ``d941e38``) and of release-1.4
+(``compounder_background``), written by sign-off's record option.
 
 .. list-table::
    :header-rows: 1
@@ -390,3 +390,14 @@ release-1.4 (``compounder_background``), written by sign-off's record option.
      - 0 after the ECO stage's detailed route
      - not read
      - clock-tree-3
+   * - signoff-3
+     - ``d941e38``
+     - whole run from a clean checkout: SIGNOFF PASS of ``compounder`` with ``--record``, lock not applicable
+       (checkout apart from the locked limits); own checks pass but layer capacitance
+     - +1.752
+     - 0
+     - +0.090
+     - not read
+     - 0
+     - 0.469
+     - signoff-3
