@@ -292,10 +292,10 @@ carries the fixes given here.
      - The plan's clock power, 10.15 mW and about 0.25 mW, lands on the 10.4 mW bound, and costed item by item
        the changes that it names come to 10.411 mW before the leaves and mid buffers that the macro cut adds.
      - moderate
-     - None in the plan. The first whole run of the tree then read 10.648 mW, with 139 cells stepped up over
+     - None in the plan. The second whole run of the tree then read 10.648 mW, with 139 cells stepped up over
        registers within 0.25 ns of the latest. Cells now step up only within 0.05 ns of the latest, and every
        other tree cell steps down while its latest register and its loads' slew allow, which read 9.514 mW in
-       a trial (record clock-tree-3).
+       a trial (record clock-tree-3) and in run signoff-3.
      - The clock report's power bound on the release run
    * - B3
      - The ECO stage balanced the two trees' crossing registers at ss only. A ``clkbuf_2`` chain scales by 0.37

@@ -386,7 +386,7 @@ The tree of release 1.5 keeps the levels and cells above and changes five things
   before the top and the slew at its loads stays within bounds at ss: 0.20 ns at register and clock gate pins
   and 0.30 ns at other tree inputs on the clock stage's estimates, and 0.22 ns and 0.30 ns on the ECO stage's
   extraction, which no leaf over 0.14 ns at typical met. A ``clkbuf_16`` takes about 2 uW more than a
-  ``clkbuf_8`` at typical, and only the latest subtrees move the spread. In the first whole run of this tree,
+  ``clkbuf_8`` at typical, and only the latest subtrees move the spread. In the second whole run of this tree,
   with step-ups within 0.25 ns of the latest and no step-down, 139 cells stepped up and the clock power was
   10.648 mW, over its bound.
 - Early subtrees are brought into the window from the top down. At each level, from the quads and large gates
@@ -406,20 +406,25 @@ side of their box. Sign-off holds register clock pins to 0.15 ns at typical, and
 tree the leaves behind the angle gates reached 0.164 ns there (0.263 ns at ss), with their drivers already at
 ``clkbuf_16``. Every leaf over 0.15 ns at typical was over 0.24 ns at ss. The ECO stage's first repair round
 then repairs setup to a margin of 1.2 ns, since the balance moves clock arrivals after the route stage's
-repair. Only buffers and inverters of the clock list are used (requirement 3). A ``clkbuf_2`` that drives
-one cell beside it switches about 10 fF, about 3 uW at 80 MHz and 1.8 V with its own internal power, so 60
-buffers add about 0.2 mW. Cells stepped up add a few more. The root's 510 um of wire, which the port's driver
-charged before, adds about 0.02 mW inside the block.
+repair. The route stage repairs to the same margin, because ``repair_design``'s buffers on the reset nets left
+the recovery paths at +0.715 ns there (record clock-tree-3). Only buffers and inverters of the clock list are
+used (requirement 3). A ``clkbuf_2`` that drives one cell beside it switches about 10 fF, about 3 uW at 80 MHz
+and 1.8 V with its own internal power, so 60 buffers add about 0.2 mW. A cell stepped from ``clkbuf_8`` to
+``clkbuf_16`` adds about 1.7 uW of internal power, and one stepped down saves it. The root's 510 um of wire,
+which the port's driver charged before, adds about 0.02 mW inside the block.
 
 The derived figures, at ss on sign-off's extraction, are these. The spread is the window, 0.40 ns, within the
 bound of 0.5 ns. The latest register, after the late cells step up and with the root at the pin, stands about
 0.45 ns earlier than release 1.4's 3.527 ns, near 3.1 ns, and the balanced registers stand between it and 0.40
 ns before it, most of them in the lower half, so the mean comes near 2.95 ns against the bound of 3.0 ns. The
 levels are six cells and up to four buffers, at most ten, with a mean near 6.3. Clock power stays near release
-1.4's 10.15 mW plus about 0.25 mW, within 10.4 mW. The source port's capture registers stand at the west edge,
+1.4's 10.15 mW plus about 0.25 mW for the delay buffers, less what the step-down saves. The source port's capture registers stand at the west edge,
 far from the root, among the later registers of the window, so the worst input path gains the 0.18 ns that its
 capture register stood before the mean, and setup is expected at about +1.2 ns, against release 1.4's +1.010 ns.
 The crossing registers are balanced by the AXI root's delay buffers as before, after the core tree's balance.
+Run signoff-3 measured a spread of 0.407 ns (2.661 to 3.068 ns), a mean of 2.860 ns, six to eight levels (mean
+6.68), 9.514 mW of clock power and setup at +1.752 ns, where the route stage's repair also lifted the recovery
+paths.
 
 Every ``s_axil_`` input and output is registered on ``axi_clk`` at the north pins, so the AXI port budget holds
 and only register-to-register paths cross between the clocks.
