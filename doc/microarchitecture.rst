@@ -30,7 +30,8 @@ Modules
      - wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``: port 0 writes, port 1 reads
    * - ``axi_slave``
      - 1
-     - AXI domain: registers every ``s_axil_`` signal, four-phase handshake to the core
+     - AXI domain: registers every ``s_axil_`` signal, takes a transfer only where the valid registered at
+       the ready's edge is high, four-phase handshake to the core
    * - ``reg_table``
      - 1
      - core domain: control, status, geometry and the angle table
@@ -191,7 +192,9 @@ has been presented to the bank's write port.
 
 The frame ends when the read-only pass has issued its last pair, the token has left the fetch pipeline, eight
 further cycles have passed and ``out_idle`` is 1. Then ``frame_done`` pulses, and ``frame_busy`` falls unless
-``frame_continuous`` is 1, in which case the next frame starts in the same cycle.
+``frame_continuous`` is 1, in which case the next frame starts in the same cycle. The register table sets
+FRAME_DONE and counts FRAME_COUNT on the edge after the pulse, and STATUS's BUSY holds through the pulse, so it
+falls in the same cycle.
 
 The sequencer issues a drain token only while ``out_space_ok`` from the packer is 1. The packer asserts it only
 while its FIFO has room for every voxel that could be in flight, counting tokens issued up to the cycle in which

@@ -77,7 +77,8 @@ checks each voxel beat against the testbench's own reference and the port protoc
    * - frames
      - back-to-back frames with CONTINUOUS, beats counted per frame
    * - midframe
-     - table and geometry writes while BUSY, and START with no enabled angle
+     - table and geometry writes while BUSY, START with no enabled angle, and one STATUS read in each ``clk``
+       cycle of a frame's end, with the last beat held back and then taken
    * - misprogram
      - footprints too small, with MISS_COUNT
    * - heldword
@@ -86,18 +87,14 @@ checks each voxel beat against the testbench's own reference and the port protoc
      - ``rst_n`` alone in mid-frame and during a load at its minimum length, an access in the first cycle after
        it, the reset falling in every cycle of a write and of a read, and the reset path of scan test
    * - axi_reset
-     - ``axi_rst_n`` alone in mid-frame and in every cycle of a write and of a read
+     - ``axi_rst_n`` alone in mid-frame and in every cycle of a write and of a read, and no write taking effect
+       that the slave never accepted
    * - both_resets
      - both resets together at their minimum lengths, from random traffic
    * - random
      - seeded random geometries over the whole step range, on all eight angles, with zero weights and misses
 
 A second top, ``compounder_lanes1_tb``, runs regs, workload, frames, heldword and random with ``LANES`` = 1.
-
-One mutant of the sign-off draw survives: a reload of the AXI slave's held write data while a write is served.
-The slave raises its ready outputs only when idle and hands each accepted write to the register table at the next
-``axi_clk`` edge, so a reload can never reach an output under the valid/ready rules of the interface
-specification.
 
 Clock trees
 -----------

@@ -45,6 +45,8 @@ module axi_slave (
   logic        awready_q;
   logic        wready_q;
   logic        arready_q;
+  logic        write_offered_q;
+  logic        read_offered_q;
   logic        bvalid_q;
   logic [1:0]  bresp_q;
   logic        rvalid_q;
@@ -88,22 +90,27 @@ module axi_slave (
     end
   end
 
-  // address and data freeze once their transaction is taken
+  // Address and data load only at an edge where their ready is high, the edge of a possible handshake,
+  // and hold until the next ready.
   always_ff @(posedge axi_clk) begin
-    if (!write_held) begin
+    if (awready_q) begin
       awaddr_q <= s_axil_awaddr[11:2];
       wdata_q <= s_axil_wdata;
       wstrb_q <= s_axil_wstrb;
     end
-    if (!read_held) begin
+    if (arready_q) begin
       araddr_q <= s_axil_araddr[11:2];
     end
   end
 
   // ready pulses
   // Readies rise for one cycle only after the registered valids have been seen, and AW and W rise
-  // together. A valid cannot fall before its handshake, so a ready that is high at an edge always
-  // completes a transfer there, and a write and a read taken on the same edge are known together.
+  // together. A transfer takes place at an edge where its ready and its valid are both high. The valids
+  // are registered at the pins, so a transfer is known in the cycle after its edge, from the ready held
+  // over that edge and the valid registered at it. A master drops its valids at an AXI reset without a
+  // handshake, two edges before the slave's synchronized reset arrives, so a ready alone is no transfer.
+  // No ready rises again until the transfers of the last readies are known, and a write and a read taken
+  // on the same edge are known together.
   assign idle = core_up
               & ~write_held
               & ~read_held
@@ -112,22 +119,28 @@ module axi_slave (
               & ~bvalid_q
               & ~rvalid_q
               & ~awready_q
-              & ~arready_q;
+              & ~arready_q
+              & ~write_offered_q
+              & ~read_offered_q;
 
   assign accept_write = idle & awvalid_q & wvalid_q;
   assign accept_read = idle & arvalid_q;
-  assign write_taken = awready_q & wready_q;
-  assign read_taken = arready_q;
+  assign write_taken = write_offered_q & awvalid_q & wvalid_q;
+  assign read_taken = read_offered_q & arvalid_q;
 
   always_ff @(posedge axi_clk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
       awready_q <= 1'b0;
       wready_q <= 1'b0;
       arready_q <= 1'b0;
+      write_offered_q <= 1'b0;
+      read_offered_q <= 1'b0;
     end else begin
       awready_q <= accept_write;
       wready_q <= accept_write;
       arready_q <= accept_read;
+      write_offered_q <= awready_q & wready_q;
+      read_offered_q <= arready_q;
     end
   end
 

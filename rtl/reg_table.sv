@@ -140,7 +140,9 @@ module reg_table #(
   assign angle = {address[7], address[5:4]};
   assign index = address[3:0];
 
-  assign busy = frame_busy | start_pending;
+  // The sequencer's done pulse comes on the edge at which frame_busy falls, and FRAME_DONE and FRAME_COUNT
+  // take it on the next, so BUSY holds through the pulse and falls with them.
+  assign busy = frame_busy | start_pending | frame_done;
 
   // footprint size check
   logic [1:0] old_size_x_m1;
