@@ -117,7 +117,8 @@ All ports are synchronous to the clock named in the table. Widths are in bits.
 
 Both valid/ready ports follow the usual rules: a valid beat is held with its data until it is taken, and ready may
 depend on nothing that the other side drives in the same cycle. ``src_ready`` and ``vox_valid`` come straight from
-registers.
+registers. The block may take the first beats of the next frame before its START, so the frame-memory
+controller offers a frame's beats only once the frame's table is written.
 
 Clocks
 ------
@@ -167,6 +168,8 @@ A core reset alone, seen from the AXI side:
 - Voxel stream: beats not yet taken are lost, and the render block must restart its frame.
 
 An AXI reset alone never reaches the angle table, the control registers or a running frame.
+
+After either reset, a request presented as it ends is accepted within 8 ``axi_clk`` cycles.
 
 Operation
 ---------
@@ -273,7 +276,10 @@ Registers
 
 Registers are 32 bits wide at word addresses. Reserved bits read 0 and ignore writes. Byte strobes are honoured
 on every writable register. An access to an address that is not in the map ends with SLVERR, and a read of it
-returns 0.
+returns 0. Address bits [1:0] are ignored. A write to FRAME_COUNT, MISS_COUNT or ID ends with OKAY and changes
+nothing. The slave serves one write and one read at a time. It accepts a presented request within 4 ``axi_clk``
+cycles of its presentation or of the taking of the previous response, whichever is later, and answers it within
+12 ``axi_clk`` cycles of its handshake.
 
 .. list-table::
    :header-rows: 1
@@ -306,8 +312,8 @@ returns 0.
    * - 0x014
      - MISS_COUNT
      - RO
-     - [19:0] passes of voxels that were in the source volume but not in the footprint, since the last START,
-       holding at the maximum
+     - [19:0] passes of voxels that were in the source volume but not in the footprint, since the last START
+       and over every frame that CONTINUOUS starts after it, holding at the maximum
    * - 0x018
      - ID
      - RO
@@ -361,12 +367,16 @@ Access rules
 - T marks the angle table, the frame geometry and BACKGROUND. A write to a T register while BUSY is 1 is refused:
   it ends with SLVERR, changes nothing and sets TABLE_REFUSED. A frame therefore never mixes two background
   values.
-- A write to FOOTPRINT_SIZE whose size exceeds 8,192 samples is refused with SLVERR and sets TABLE_REFUSED.
+- A write to FOOTPRINT_SIZE whose size, with its strobed bytes merged into the register, exceeds 8,192 samples
+  is refused with SLVERR and sets TABLE_REFUSED.
 - Writing START while BUSY is 1 changes nothing and ends with OKAY. Writing START while ANGLE_ENABLE is 0 is
   refused with SLVERR and sets START_REFUSED, since such a frame would send no voxels. A write to CTRL that
-  is refused changes neither bit.
+  is refused changes neither bit nor MISS_COUNT.
 - START clears MISS_COUNT. BUSY rises with START and falls after the frame's last beat has been taken.
-  With CONTINUOUS at 1, BUSY stays high between frames. Clearing CONTINUOUS lets the running frame finish.
+  BUSY falls, FRAME_DONE is set and FRAME_COUNT counts in one ``clk`` cycle, at most 4 ``clk`` cycles after
+  that beat is taken. With CONTINUOUS at 1, BUSY stays high between frames. Clearing CONTINUOUS lets the
+  running frame finish. Beats of the next frame that the frame-memory controller has already offered stay
+  with the block, so the next START must use the same table unless a core reset restarts the stream first.
 
 Requests on one address or resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -378,7 +388,8 @@ Requests on one address or resource
      - outcome
    * - a read and a write of one register presented together
      - the write is carried out first when both are presented on the same ``axi_clk`` edge, so the read returns
-       the new value. Otherwise they are served in the order in which they were accepted.
+       the new value. Otherwise they are served in the order in which they were accepted. The slave takes a
+       write's address and data on one edge, at which the write is accepted.
    * - a table write and a frame start
      - served in the order accepted. The start that is accepted first makes the later write SLVERR.
    * - the loader and a pass on one source bank
