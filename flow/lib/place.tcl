@@ -103,6 +103,7 @@ global_connect
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $place_repair_margin
 global_connect
 detailed_placement
 check_placement

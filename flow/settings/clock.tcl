@@ -63,7 +63,10 @@ set clock_late_reach 0.05
 set clock_recover_slew {0.20 0.30}
 set clock_balance_window 0.40
 set clock_balance_most 4
-# Setup margin of the repair after the tree, and the stage's own margin in its report, set as placement's:
-# with release 1.5's tree the stage reads 1.548 ns and a trial's final was 1.752 ns.
+# Setup margin of the repair after the tree, and the stage's own margin in its report. The repair leaves paths
+# between its margin and the route stage's target, which that stage lifts, so the stage reads below the final.
+# Its margin is the mean of the stage's slack less the final over two runs of this flow, plus 0.2 ns: run
+# signoff-3 (1.548 against 1.752 ns) and a run on the RTL before the AXI and STATUS mend (1.332 against
+# 1.727 ns).
 set clock_repair_margin 0.35
-set clock_setup_margin 0.0
+set clock_setup_margin -0.10

@@ -9,8 +9,11 @@ set region_density 0.5
 # table overflowed global routing, and 0.45 spreads them without a loss of slack.
 set place_density 0.45
 set placed_utilization_max 54
-# Setup margin, taken off the placement's slack in its report. Placement repairs no setup, so its worst path
-# is the accumulator's write data or a lane's interpolation at synthesis sizes, which later repairs size up,
-# while the final's worst is the source port's input path. The margin is the stage's slack less the final
-# slack plus 0.2 ns: with release 1.5's tree placement reads 0.715 ns and a trial's final was 1.752 ns.
-set place_setup_margin -0.85
+# Placement repairs setup to the target of the route and ECO stages, so that its worst path is one that the
+# later repairs leave, as the final's is, rather than logic at synthesis sizes.
+set place_repair_margin 1.2
+# Setup margin, taken off the placement's slack in its report. Placement times ideal clocks, so its margin
+# stands for the skew and derate of the tree to come. It is the stage's slack less the final slack plus
+# 0.2 ns in a run of this flow on the RTL before the AXI and STATUS mend (placement 1.905 ns, final 1.727 ns
+# on the ECO stage's extraction).
+set place_setup_margin 0.38

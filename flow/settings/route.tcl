@@ -18,7 +18,7 @@ set antenna_rounds 4
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 # Setup margin of the repair on global routes, and the stage's own margin in its report. The repair aims at
 # the ECO stage's first-round margin, since repair_design's buffers on the reset nets left the recovery paths
-# at +0.715 ns here while the rest stood at +1.233 ns. The report's margin is set as placement's: with the
-# repair the stage reads 1.701 ns and a trial's final was 1.752 ns.
+# at +0.715 ns here while the rest stood at +1.233 ns. The report's margin is set as the tree stage's, from
+# the same two runs: 1.701 against 1.752 ns, and 1.708 against 1.727 ns.
 set route_repair_margin 1.2
-set route_setup_margin 0.15
+set route_setup_margin 0.17
