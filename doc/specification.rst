@@ -820,7 +820,7 @@ trunks, which was not tried, and once a whole sign-off run of it meets the relea
    take its scan enable.
 #. Design-rule, setup and hold repair run with every start cell and every net outside the change held
    (dont_touch), clock nets included, once on placement estimates and once on global routes with the routing
-   stage's report margin of 0.15 ns.
+   stage's report margin (``route_setup_margin``).
 #. Only the new nets and the nets whose pins changed lose their wires and are routed again, with antenna
    repair on the new wires. The detailed router also moves wires of neighbouring nets to make way, clock nets
    among them, and holding them under dont_touch does not keep them in place, so those nets count as rerouted
@@ -956,7 +956,9 @@ Status
 
 RTL freeze is declared at commit ``819256a``, after the first routed block and its sign-off runs had called for
 their last RTL change (the reset bypass as a single kit mux). A later RTL change needs a reason from a report, a
-review or a failing test. Release 1.5's one RTL change is the merge of the background value (section Engineering
-changes), whose reason is the engineering change that rows E1 to E9 of the design review cover. The outline is fixed from the measured cell area at freeze: a die of 3,309.2 x
+review or a failing test. Release 1.5 changes the RTL twice. The merge of the background value (section Engineering
+changes) has as its reason the engineering change that rows E1 to E9 of the design review cover. The AXI
+slave's transfers, which now need their valid at the ready's edge, and STATUS's BUSY, which now falls with
+FRAME_DONE, have as their reason two failing testbench runs (``axi_reset`` and ``midframe``). The outline is fixed from the measured cell area at freeze: a die of 3,309.2 x
 2,206.2 um (3:2) and a core of 3,289.0 x 2,184.2 um, at 44.0% utilization before placement. Figures in this
 document that rest on the SRAM's typical-only Liberty are estimates.
