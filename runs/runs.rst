@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design. Setup is the worst slack at 
 (ss_100C_1v60) in the functional mode and hold the worst at the fast corner (ff_n40C_1v95). A record of
 each run that decided something stands beside this table. Overflow is counted against the routing tracks;
 global routing also keeps a reserve by layer adjustments, which some tiles exceed. ``runs/signoff.csv`` holds
-the figures of run signoff-3 (configuration ``compounder``, commit ``d941e38``) and of release-1.4
+the figures of release-1.5 (configuration ``compounder``, commit ``6019351``) and of release-1.4
 (``compounder_background``), written by sign-off's record option.
 
 .. list-table::
@@ -401,3 +401,44 @@ the figures of run signoff-3 (configuration ``compounder``, commit ``d941e38``) 
      - 0
      - 0.469
      - signoff-3
+   * - release-1.5, development run A
+     - ``315443c``'s flow on the RTL of ``baeb411``
+     - ECO stage
+     - +1.727 (ECO stage)
+     - 0
+     - +0.112 (ECO stage)
+     - not read
+     - 0 after the ECO stage's detailed route
+     - not read
+     - release-1.5
+   * - release-1.5, development run B
+     - ``6019351``
+     - ECO stage
+     - +1.788 (ECO stage)
+     - 0
+     - +0.100 (ECO stage)
+     - not read
+     - 0 after the ECO stage's detailed route
+     - not read
+     - release-1.5
+   * - release-1.5, development run C
+     - ``b91936e`` (no placement repair)
+     - ECO stage
+     - +1.604 (ECO stage)
+     - 0
+     - +0.108 (ECO stage)
+     - not read
+     - 0 after the ECO stage's detailed route
+     - not read
+     - release-1.5
+   * - release-1.5
+     - ``6019351``
+     - whole run from a clean checkout beside the locked limits: SIGNOFF PASS of ``compounder`` with
+       ``--record``, lock passed; own checks pass but layer capacitance
+     - +1.787
+     - 0
+     - +0.100
+     - not read
+     - 0
+     - 0.472
+     - release-1.5

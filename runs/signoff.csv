@@ -1,19 +1,19 @@
 name,figure,value
-compounder,bench_cycles,23376
+compounder,bench_cycles,23378
 compounder,bench_updates_per_cycle,1.752
-compounder,cell_area_um2,468710
-compounder,core_area_um2,7.1837e+06
-compounder,die_area_um2,7.30051e+06
-compounder,excepted_endpoints,5396
+compounder,cell_area_um2,472437
+compounder,core_area_um2,7.18471e+06
+compounder,die_area_um2,7.30296e+06
+compounder,excepted_endpoints,5400
 compounder,exceptions,4
-compounder,hold_slack_ns,0.089762
+compounder,hold_slack_ns,0.099585
 compounder,max_delays_ns,52.5
 compounder,period_ns,12.5
-compounder,power_mw,126.022
-compounder,setup_slack_ns,1.75224
-compounder,synth_cells,28055
-compounder,timed_endpoints,38770
-compounder,wire_length_um,3.51875e+06
+compounder,power_mw,126.277
+compounder,setup_slack_ns,1.78723
+compounder,synth_cells,28102
+compounder,timed_endpoints,38782
+compounder,wire_length_um,3.60382e+06
 compounder_background,bench_cycles,23376
 compounder_background,bench_updates_per_cycle,1.752
 compounder_background,cell_area_um2,471202
