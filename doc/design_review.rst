@@ -295,7 +295,7 @@ carries the fixes given here.
      - None in the plan. The second whole run of the tree then read 10.648 mW, with 139 cells stepped up over
        registers within 0.25 ns of the latest. Cells now step up only within 0.05 ns of the latest, and every
        other tree cell steps down while its latest register and its loads' slew allow, which read 9.514 mW in
-       a trial (record clock-tree-3) and in run signoff-3.
+       a trial (record clock-tree-3) and in run signoff-3, and 9.549 mW in release 1.5.
      - The clock report's power bound on the release run
    * - B3
      - The ECO stage balanced the two trees' crossing registers at ss only. A ``clkbuf_2`` chain scales by 0.37

@@ -10,7 +10,7 @@ layout of release 1.3 (commit ``1f8dfa8``), which a whole sign-off run judged.
 Outline and pins
 ----------------
 
-The block is 3,309.225 x 2,206.15 um, origin at its lower left corner. Every pin is a shape at the outline. The
+The block is 3,309.75 x 2,206.5 um, origin at its lower left corner. Every pin is a shape at the outline. The
 exact position of each pin is in the LEF, ``build/views/compounder.lef``. The source, voxel and AXI4-Lite pins
 are placed in the order below, northwards along the west and east edges and eastwards along the north edge. Each
 of these groups is one unbroken run of pins at the pitch given in the next table, so the chip can route every bus
@@ -144,9 +144,9 @@ from the divider to both pins, at every corner. Both clocks must run while eithe
 
 The Liberty views carry the block's insertion delay from each clock pin to its registers as minimum and maximum
 clock-tree paths. The table gives them at a 0.1 ns input slew. The spread of ``clk`` is the skew of the core tree
-across the block. The two trees' crossing registers stand 0.072 ns apart at ss
-and 0.056 ns apart at ff, and the core registers' mean arrival is 2.860 ns at ss, within 0.407 ns of each other
-(clock report, run signoff-3 at commit ``d941e38``, from which the table is read).
+across the block. The two trees' crossing registers stand 0.078 ns apart at ss
+and 0.050 ns apart at ff, and the core registers' mean arrival is 2.979 ns at ss, within 0.389 ns of each other
+(clock report, release 1.5 at commit ``6019351``, from which the table is read).
 
 .. list-table::
    :header-rows: 1
@@ -155,14 +155,14 @@ and 0.056 ns apart at ff, and the core registers' mean arrival is 2.860 ns at ss
      - ``clk``, min to max (ns)
      - ``axi_clk``, min to max (ns)
    * - ss_100C_1v60
-     - 2.205 to 2.808
-     - 2.751 to 2.792
+     - 2.450 to 2.892
+     - 2.793 to 2.841
    * - tt_025C_1v80
-     - 1.284 to 1.623
-     - 1.514 to 1.537
+     - 1.367 to 1.629
+     - 1.535 to 1.562
    * - ff_n40C_1v95
-     - 0.880 to 1.124
-     - 1.008 to 1.023
+     - 0.923 to 1.111
+     - 1.021 to 1.040
 
 Resets
 ------
@@ -241,12 +241,12 @@ Power
 The block's supply and ground pins are the west and east ends of its met5 straps (table Outline and pins). The
 straps run east to west across the whole block, 1.6 um wide. The chip grid must meet every strap end on both
 edges with met5 at the same height and width, because the block's static drop was analysed with the supply ideal
-at all 160 strap ends of each net. The block draws 126.5 mW on the test workload at 80 MHz (typical corner), about
+at all 160 strap ends of each net. The block draws 126.3 mW on the test workload at 80 MHz (typical corner), about
 70 mA from 1.8 V.
 
 The specification allows a static drop of 3% of 1.8 V, 54 mV, on each rail. Drops add from the pads through the
 chip grid and the block's grid to the cells, so the chip grid from its pads to the strap ends may use only what
-the block leaves. The block's drop is from sign-off's whole run on the layout of release 1.3.
+the block leaves. The block's drop and power are from sign-off's whole run on the layout of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -257,12 +257,12 @@ the block leaves. The block's drop is from sign-off's whole run on the layout of
      - left for the chip grid
    * - ``VPWR``
      - 54 mV (3%)
-     - 6.46 mV (0.36%)
+     - 6.48 mV (0.36%)
      - 47.5 mV (2.64%)
    * - ``VGND``
      - 54 mV (3%)
-     - 6.37 mV (0.35%)
-     - 47.6 mV (2.65%)
+     - 6.40 mV (0.36%)
+     - 47.6 mV (2.64%)
 
 The power and the drop are estimates: the SRAMs' share rests on their typical-only Liberty, with 4 mW added for
 each SRAM.

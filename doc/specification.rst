@@ -424,7 +424,8 @@ capture register stood before the mean, and setup is expected at about +1.2 ns, 
 The crossing registers are balanced by the AXI root's delay buffers as before, after the core tree's balance.
 Run signoff-3 measured a spread of 0.407 ns (2.661 to 3.068 ns), a mean of 2.860 ns, six to eight levels (mean
 6.68), 9.514 mW of clock power and setup at +1.752 ns, where the route stage's repair also lifted the recovery
-paths.
+paths. Release 1.5, with placement's setup repair and the mended RTL, measured a spread of 0.389 ns (2.768 to
+3.157 ns), a mean of 2.979 ns, seven to ten levels (mean 7.65), 9.549 mW and setup at +1.787 ns.
 
 Every ``s_axil_`` input and output is registered on ``axi_clk`` at the north pins, so the AXI port budget holds
 and only register-to-register paths cross between the clocks.
@@ -959,6 +960,6 @@ their last RTL change (the reset bypass as a single kit mux). A later RTL change
 review or a failing test. Release 1.5 changes the RTL twice. The merge of the background value (section Engineering
 changes) has as its reason the engineering change that rows E1 to E9 of the design review cover. The AXI
 slave's transfers, which now need their valid at the ready's edge, and STATUS's BUSY, which now falls with
-FRAME_DONE, have as their reason two failing testbench runs (``axi_reset`` and ``midframe``). The outline is fixed from the measured cell area at freeze: a die of 3,309.2 x
-2,206.2 um (3:2) and a core of 3,289.0 x 2,184.2 um, at 44.0% utilization before placement. Figures in this
+FRAME_DONE, have as their reason two failing testbench runs (``axi_reset`` and ``midframe``). The outline follows the synthesized cell area at 44.0% utilization before placement:
+in release 1.5 a die of 3,309.75 x 2,206.5 um (3:2) and a core of 3,289.46 x 2,184.16 um. Figures in this
 document that rest on the SRAM's typical-only Liberty are estimates.
